@@ -1,0 +1,312 @@
+Guillemot-SCL plan
+==================
+
+Guillemot-SCL scales RGB video of up to 3840 x 2160 onto the subpixels of a 7680 x 4320 RGBW panel, with no
+intermediate RGB grid. Eight copies of one hardened column slice (`guillemot_slice`, instances `u_slice_0` to
+`u_slice_7`) each render one 10-bit subpixel per cycle for 960 panel columns. The top (`guillemot`) holds the APB
+registers, the line sequencer, the scatter of source columns to the slices and the gather of their subpixels into one
+80-bit word per cycle. The kit is ASAP7 and the pixel clock `clk_pix` runs at 1.125 GHz (889 ps) at SS, 0.63 V,
+100 C. The register clock `clk_apb` runs at 100 MHz and is asynchronous to it.
+
+What is seen at the ports and registers is given in the Guillemot-SCL interface note. This plan gives the arithmetic
+behind each output value, the pipeline, and the floorplan and clocking that carry it.
+
+Sizing
+------
+
+The vertical tap count `VTAPS` is a parameter of both levels (3 to 5, planned at 4). A slice has `VTAPS` + 1 line
+banks (`fakeram_256x64`) and two copies of the coefficient table (`fakeram_256x128` at `VTAPS` = 4). The slice and the
+model are written for any `VTAPS`, and the choice is made at the first synthesis against the estimate of 24,000 cells
+per slice and 204,000 in all. At `VTAPS` = 5 a kernel word is 160 bits and each copy needs a second macro.
+
+Throughput is 8 subpixels per cycle. A line of 3840 words starts at most every 3856 cycles, which gives
+7680 / (3856 x 0.889 ns) = 2.24 Gpixel/s against the 2.03 Gpixel/s that 8K60 panel timing needs.
+
+Data path
+---------
+
+Each slice owns 960 panel columns and stores up to 488 source columns of each line: the 480 that its own columns map
+to at 2x, and an apron of four columns beyond each seam. Software sets the stored range of slice k with `SLICE_FIRST`
+and `SLICE_WIDTH`. All column numbers below are local to the slice (0 is `SLICE_FIRST`), and W is `SLICE_WIDTH`. H is
+`SRC_SIZE.height`.
+
+Positions
+~~~~~~~~~
+
+Word j of a line (0 to 3839) is subpixel j mod 4 (red, green, blue, white) of panel column j/4 of the slice. Its
+source position is
+
+    x(j) = `SLICE_HSTART` + j x `HSTEP`
+
+in columns with 16 fraction bits, a two's complement number. The integer part x0 = floor(x) may be negative at the
+left picture edge. The horizontal phase p is bits [15:13] of x, so eight phases are used.
+
+Output line y has the vertical position v(y) = `VSTART` + y x `VSTEP`. Its integer part is L and its vertical phase q
+is bits [15:14] of v, so four phases are used.
+
+The table holds 5 sets of 8 x 4 kernels (160 words). At 4x the positions step by 1/16 of a column, so every second
+position is taken to the phase below. The kernel for phase p is designed for the centre of its interval, p/8 + 1/16,
+so the position error is at most 1/16 of a source column horizontally and 1/8 of a source line vertically. The model
+reports the error figures for 2x and 4x (section Model).
+
+Window
+~~~~~~
+
+Tap row r (0 to `VTAPS` - 1) of line y reads source line
+
+    l(r) = clamp(L - C + r, 0, H - 1),   C = floor((VTAPS - 1) / 2)
+
+so at `VTAPS` = 4 the rows are lines L - 1 to L + 2. Tap column i (0 to 3) of word j reads local column
+
+    c(i) = clamp(x0 - 1 + i, 0, W - 1)
+
+so the outermost line and column of the picture are repeated. Window pixel P(r, i) is that source pixel, with red,
+green and blue of 10 bits each. Its white is min(R, G, B) and its luma is Y = (R + 2G + B) >> 2, truncated.
+
+The sample S(r, i) for word j is the channel j mod 4 of P(r, i): red, green, blue or white.
+
+Gradients, direction and strength
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gradients are taken on the luma of four rows, a = 0 to 3, which are tap rows clamp(C - 1 + a, 0, VTAPS - 1), and
+the four tap columns, b = 0 to 3. Write Y[a][b] for that luma and d(u, w) for |u - w|. The four sums are
+
+- horizontal: gh = d(Y10, Y11) + d(Y11, Y12) + d(Y12, Y13) + d(Y20, Y21) + d(Y21, Y22) + d(Y22, Y23)
+- vertical: gv = d(Y01, Y11) + d(Y11, Y21) + d(Y21, Y31) + d(Y02, Y12) + d(Y12, Y22) + d(Y22, Y32)
+- falling diagonal: gd = 2 d(Y11, Y22) + d(Y01, Y12) + d(Y12, Y23) + d(Y10, Y21) + d(Y21, Y32)
+- rising diagonal: ga = 2 d(Y12, Y21) + d(Y02, Y11) + d(Y11, Y20) + d(Y13, Y22) + d(Y22, Y31)
+
+Each is at most 6 x 1023, so 13 bits. The direction is the index of the smallest sum, in the order gh (0), gv (1),
+gd (2), ga (3), and the first one wins a tie. Interpolation then runs along the direction in which the picture varies
+least. The strength is s = min(15, (gmax - gmin) >> 4), where gmax and gmin are the largest and smallest of the four.
+
+Coefficients and blend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The isotropic kernel is read from copy 0 of the table at address {3'd0, q, p} and the directional kernel from copy 1 at
+{3'd1 + direction, q, p}. Both copies hold the same table. With a(r, i) and e(r, i) the isotropic and directional
+coefficients (signed 8-bit), the blended coefficient is
+
+    b(r, i) = (16 - s) x a(r, i) + s x e(r, i)
+
+a signed 12-bit value. A kernel whose coefficients add to 64 has unit gain, which the blend keeps at 1024 for every
+strength. Rounding b to 8 bits here would change the gain with the strength, so the four fraction bits of the blend are
+dropped only once, in the final rounding.
+
+Filter
+~~~~~~
+
+    acc = sum over r and i of S(r, i) x b(r, i)
+    out = clamp((acc + 512) >> 10, 0, 1023)
+
+acc is a signed sum of 4 x `VTAPS` products of a 10-bit sample and a 12-bit coefficient, and the shift is arithmetic.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - `clk_pix`, `rst_pix_n`
+     - in
+     - 1
+     - clock, synchronous reset from the top (active low)
+   * - `fill_valid`
+     - in
+     - 1
+     - source pixel for the fill bank
+   * - `fill_column`
+     - in
+     - 9
+     - its local column
+   * - `fill_data`
+     - in
+     - 30
+     - the pixel
+   * - `fill_last`
+     - in
+     - 1
+     - last pixel of the line for this slice; flushes a half-filled word
+   * - `seq_start`
+     - in
+     - 1
+     - start an output line
+   * - `seq_sof`
+     - in
+     - 1
+     - with `seq_start`: the line is line 0 of a frame
+   * - `seq_rotate`
+     - in
+     - 1
+     - the fill bank becomes the newest tap row
+   * - `seq_vphase`
+     - in
+     - 2
+     - with `seq_start`: vertical phase q
+   * - `seq_edge`
+     - in
+     - 2 x `VTAPS`
+     - with `seq_start`: ring position read by each tap row (field r in bits [2r+1:2r])
+   * - `cfg_hstart`
+     - in
+     - 26
+     - `SLICE_HSTART` of this slice
+   * - `cfg_hstep`
+     - in
+     - 16
+     - `HSTEP`
+   * - `cfg_width`
+     - in
+     - 9
+     - `SLICE_WIDTH` of this slice
+   * - `coef_write`
+     - in
+     - 1
+     - one lane of a kernel word
+   * - `coef_address`
+     - in
+     - 8
+     - table address
+   * - `coef_lane`
+     - in
+     - 2
+     - tap row of the lane
+   * - `coef_data`
+     - in
+     - 32
+     - four coefficients
+   * - `out_valid`, `out_sof`, `out_eol`
+     - out
+     - 1
+     - word present, first word of a frame, last word of a line
+   * - `out_data`
+     - out
+     - 10
+     - the subpixel
+   * - `scan_en`, `test_mode`
+     - in
+     - 1
+     - shift mode controls, wired straight to their loads
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 4
+     - scan chains; `scan_out` is 0 in the RTL
+
+Every functional input is registered on entry and every functional output comes from a register, so one set of port
+budgets holds in all eight placements. The `cfg_*` ports are static while the scaler runs.
+
+Line banks
+~~~~~~~~~~
+
+The `VTAPS` + 1 banks form a ring. Ring positions 0 to `VTAPS` - 1 hold the tap lines, oldest first, and position
+`VTAPS` is the fill bank. The bank at ring position n is (pointer + n) mod (`VTAPS` + 1). `seq_rotate` steps the
+pointer by one, so the fill bank becomes the newest tap line and the oldest becomes the fill bank.
+
+A fill bank word holds local columns 2a (bits [29:0]) and 2a + 1 (bits [59:30]) at address a, with bits [63:60] zero.
+The slice keeps each even column until its odd neighbour arrives and writes the word then. `fill_last` on an even
+column writes the word with the upper pixel zero. The fill bank is never a tap row, so a fill write never meets a read
+of the same bank.
+
+With each `seq_start` the slice takes `seq_edge` and the pointer, and keeps the bank of each tap row for the whole line,
+so a later rotation does not disturb the words still in flight. The top rotates only between lines, and the next fill
+write reaches the new fill bank after the last read of the old tap row.
+
+Pipeline
+~~~~~~~~
+
+One word enters every cycle of a line, and every stage carries its word's phase, channel and markers in lockstep.
+
+1. Phase. The accumulator steps by `cfg_hstep` each cycle from `cfg_hstart`. It gives x0, p and the channel.
+2. Bank read. The window holds three words per tap row, the words with addresses floor((x0 - 1) / 2) to that plus 2.
+   When that first address steps, the word with the new last address (clamped to the stored range) is read from the
+   bank of every tap row. At the start of a line three reads fill the window before the first word leaves this stage.
+3. Window. The read data passes the ring select (a (`VTAPS` + 1):1 select for each tap row) straight into the window
+   register. This cycle holds only the SRAM access, its wire and the select.
+4. Pick. The four tap columns are picked from the six held pixels by x0 and the clamps, and white and luma are formed.
+5. Gradients, direction and strength, in as many stages as the clock needs.
+6. Coefficients. Both copies are read in the same cycle at the addresses above, and their outputs are registered
+   before any logic.
+7. Blend, then filter: 4 x `VTAPS` products, an adder tree, rounding and the clamp, in as many stages as the clock
+   needs.
+
+Read address to window register is two cycles, and the plan allows at most three, because the phase pipeline runs in
+lockstep with the window. The slice latency from `seq_start` at its port to the first `out_valid` is a parameter of the
+slice, `LATENCY`, of at most 36 cycles, and the top builds its delays from it.
+
+Coefficient load
+~~~~~~~~~~~~~~~~
+
+The slice collects the lanes of a word in a staging register with one flag per lane. When the last missing lane
+arrives, the word is written into both copies at the address given with it, and the flags are cleared. Writes come only
+while the scaler is stopped, so they never meet a kernel read.
+
+Top
+---
+
+Scatter
+~~~~~~~
+
+The source register stands at the west edge. A pipeline along the spine, one stage per slice column, carries the pixel,
+its column and markers east. Slices 2n (north) and 2n + 1 (south) stand in column n. At each stage the top compares the
+column with the stored range of both slices there and drives their `fill_*` ports, so a column of an apron goes to both
+slices at a seam.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer follows the rules of the interface note. Each request enters a 64-cycle delay line beside its frame flag,
+so a request becomes due at a fixed time and queued requests keep their order. The sequencer counts due requests,
+tracks the newest line in the banks, takes or discards the complete fill line, rotates the banks between lines, and
+issues `seq_start` with the vertical phase and ring positions to all slices through a pipeline of equal depth, so the
+slices run in lockstep.
+
+For output line y the newest line needed is N(y) = clamp(L + VTAPS - 1 - C, 0, H - 1). Before the line starts, the
+sequencer rotates while the newest line held is below N(y). With the newest line n in ring position `VTAPS` - 1, tap
+row r reads ring position `VTAPS` - 1 - (n - l(r)).
+
+Gather
+~~~~~~
+
+Each slice's `out_*` is registered in the spine next to it, then pipelined east at equal depth for every slice into the
+`pix_data` register at the east edge.
+
+APB and crossings
+~~~~~~~~~~~~~~~~~
+
+The register file lives in the `clk_apb` domain near the south edge. Every signal between the domains crosses in one of
+these ways:
+
+- Single bits (enable towards the pixel domain, running and busy back) through two-flop synchronizers.
+- The configuration registers are held stable while the pixel side copies them, because writes are refused while
+  `CONTROL.enable` is set, and the copy is taken after enable has passed its synchronizer.
+- A coefficient lane crosses by a four-phase handshake. Address, lane and data are held until the request is
+  acknowledged, and both sides reset to idle.
+- The line counts cross by a free-running four-phase handshake with held data.
+
+Clocks and resets
+-----------------
+
+`clk_pix` enters at the middle of the south edge. Its trunk runs north up the central channel to the spine and branches
+as an H-tree to four taps, each between a north and a south slice, where it feeds both slices' clock pins. SRAM clock
+pins hang on the register tree. `clk_apb` is a small tree in the south-centre APB region. The insertion delay from the
+block clock pin to every flop and SRAM clock pin is at most 595 ps, and the skew across both levels at most 100 ps.
+
+Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain, whose flops reset
+asynchronously. All other logic resets synchronously, because ASAP7 scan flops have no asynchronous reset. The slices
+receive the pixel reset as a registered signal. In `test_mode` each synchronizer output follows its pin.
+
+Scan
+----
+
+Every flop but the synchronizers' is a scan flop (SDFH, whose QN output makes chains invert). Chains are stitched by
+location after placement, one clock domain per chain, about 1,000 flops each: four in each slice, three pixel chains
+and one APB chain in the top. Scan ports stand in the RTL at both levels, outputs tied low there. `scan_in` and
+`scan_out` bits 4k to 4k + 3 belong to slice k, bits 32 to 34 to the top's pixel chains and bit 35 to its APB chain.
+In shift mode `scan_en` and `test_mode` are 1, and in function mode both are 0.

@@ -257,7 +257,7 @@ access phase, and a refused transfer has no effect. Reads never wait on the pixe
    * - 0x020
      - `COEF_ADDR`
      - rw, locked
-     - [7:0] table address, [9:8] lane
+     - [7:0] table address, [9:8] lane (0 to 2)
    * - 0x024
      - `COEF_DATA`
      - wo, locked
@@ -295,16 +295,18 @@ a pixel domain reset the register holds the last values brought over.
 Coefficient table
 -----------------
 
-The table has 256 words. Each word is one kernel of 4 x 4 signed 8-bit coefficients. The coefficient for tap row r and
-tap column i is in bits [32r+8i+7:32r+8i], so lane r of a word is one tap row. Address bits [7:5] give the set (0 the
-isotropic set, 1 to 4 the directions horizontal, vertical, falling diagonal and rising diagonal), [4:3] the vertical
-phase and [2:0] the horizontal phase. Sets 5 to 7 are never read.
+The table has 256 words. Each word is one kernel of 3 x 4 signed 8-bit coefficients, for the three tap rows and four
+tap columns. The coefficient for tap row r and tap column i is in bits [32r+8i+7:32r+8i], so lane r of a word is one tap
+row, and bits [127:96] are stored as 0. Address bits [7:5] give the set (0 the isotropic set, 1 to 4 the directions
+horizontal, vertical, falling diagonal and rising diagonal), [4:3] the vertical phase and [2:0] the horizontal phase.
+Sets 5 to 7 are never read.
 
 A write to `COEF_DATA` sends the lane `COEF_ADDR.lane` of word `COEF_ADDR.address` to every slice. The lane field then
-steps by one, and after lane 3 it returns to 0 and the address steps by one (address 255 is followed by 0). A slice
-collects the four lanes of a word in any order and stores the word into both copies of its table when its fourth
-lane arrives, at the address given with that lane. A word is never stored with a lane missing. The table is not
-readable, and it keeps its contents through both resets.
+steps by one, and after lane 2 or 3 it returns to 0 and the address steps by one (address 255 is followed by 0). Lane 3
+reaches the slices, but no slice stores it. A slice collects the three lanes of a word in any order and stores the word
+into both copies of its table when its last missing lane arrives, at the address given with that lane. A lane sent
+again before the word is complete replaces the one collected. A word is never stored with a lane missing. The table is
+not readable, and it keeps its contents through both resets.
 
 Resets
 ------

@@ -15,9 +15,34 @@ Sizing
 ------
 
 The vertical tap count `VTAPS` is a parameter of both levels (3 to 5, planned at 4). A slice has `VTAPS` + 1 line
-banks (`fakeram_256x64`) and two copies of the coefficient table (`fakeram_256x128` at `VTAPS` = 4). The slice and the
-model are written for any `VTAPS`, and the choice is made at the first synthesis against the estimate of 24,000 cells
-per slice and 204,000 in all. At `VTAPS` = 5 a kernel word is 160 bits and each copy needs a second macro.
+banks (`fakeram_256x64`) and two copies of the coefficient table (`fakeram_256x128`, one word a kernel up to
+`VTAPS` = 4). The slice and the model are written for any `VTAPS`, and the choice was made at the first synthesis
+against the estimate of 24,000 cells per slice and 204,000 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - `VTAPS`
+     - slice cells
+     - macros per slice
+     - block cells (8 slices and top)
+   * - 3
+     - 23,875
+     - 6
+     - about 203,000
+   * - 4
+     - 30,826
+     - 7
+     - about 259,000
+   * - 5
+     - 36,623
+     - 9
+     - about 305,000
+
+The counts come from a flat synthesis of the slice with ABC on ASAP7 RVT at SS, before scan and placement (run
+record in runs/, trial synthesis). We set `VTAPS` = 3, which is nearest the estimate, so a slice holds four line banks
+and two coefficient copies, 48 macros in all. The filter, window and blend scale with the tap count and hold about two
+thirds of the cells. Three taps cost some sharpness in the vertical interpolation, and throughput does not change.
 
 Throughput is 8 subpixels per cycle. A line of 3840 words starts at most every 3856 cycles, which gives
 7680 / (3856 x 0.889 ns) = 2.24 Gpixel/s against the 2.03 Gpixel/s that 8K60 panel timing needs.
@@ -42,11 +67,13 @@ in columns with 16 fraction bits, a two's complement number. The integer part x0
 left picture edge. The horizontal phase p is bits [15:13] of x, so eight phases are used.
 
 Output line y has the vertical position v(y) = `VSTART` + y x `VSTEP`. Its integer part is L and its vertical phase q
-is bits [15:14] of v, so four phases are used.
+is bits [15:14] of v, so four phases are used. The position x is kept in 28 bits and v in 30 bits, two's complement,
+which no register value in its stated range can overflow.
 
 The table holds 5 sets of 8 x 4 kernels (160 words). At 4x the positions step by 1/16 of a column, so every second
 position is taken to the phase below. The kernel for phase p is designed for the centre of its interval, p/8 + 1/16,
-so the position error is at most 1/16 of a source column horizontally and 1/8 of a source line vertically. The model
+and the kernel for vertical phase q for q/4 + 1/8, so the position error is at most 1/16 of a source column
+horizontally and 1/8 of a source line vertically. The model
 reports the error figures for 2x and 4x (section Model).
 
 Window
@@ -56,7 +83,7 @@ Tap row r (0 to `VTAPS` - 1) of line y reads source line
 
     l(r) = clamp(L - C + r, 0, H - 1),   C = floor((VTAPS - 1) / 2)
 
-so at `VTAPS` = 4 the rows are lines L - 1 to L + 2. Tap column i (0 to 3) of word j reads local column
+so at `VTAPS` = 3 the rows are lines L - 1 to L + 1. Tap column i (0 to 3) of word j reads local column
 
     c(i) = clamp(x0 - 1 + i, 0, W - 1)
 
@@ -215,7 +242,8 @@ column writes the word with the upper pixel zero. The fill bank is never a tap r
 of the same bank.
 
 With each `seq_start` the slice takes `seq_edge` and the pointer, and keeps the bank of each tap row for the whole line,
-so a later rotation does not disturb the words still in flight. The top rotates only between lines, and the next fill
+so a later rotation does not disturb the words still in flight. A `seq_rotate` in the same cycle as `seq_start` takes
+effect after the line has taken the pointer, so the top rotates at least one cycle ahead of the line it prepares. The top rotates only between lines, and the next fill
 write reaches the new fill bank after the last read of the old tap row.
 
 Pipeline

@@ -185,9 +185,10 @@ Timing of bursts:
   both conditions are met.
 - Requests that arrive during a burst, or while an earlier request waits, are queued and served in order. At most 15
   requests can wait; a further one is lost.
-- A frame request, once due, abandons every queued line and every unsent line of the current frame. Output line 0 of
-  the new frame is served next, from the next source frame's line 0 onward. Source lines already in the banks are not
-  reused across a frame request.
+- A frame request abandons every queued line and every unsent line of the current frame 16 cycles before it is due,
+  and sets the banks to wait for line 0 of a source frame. Output line 0 of the new frame is served next. Source lines
+  already in the tap rows are not reused across a frame request, but a complete line 0 that waits in the fill bank is
+  taken, so a source that runs ahead lets line 0 start in its due cycle.
 - Once all `OUT_SIZE.height` lines of a frame are sent, further line requests are discarded until a frame request.
 
 The fastest pace is one line every 3856 cycles, or 7680 panel pixels per 3856 x 0.889 ns, which is 2.24 Gpixel/s.

@@ -1,6 +1,6 @@
 // Ring of line banks, with the bank select of each tap row.
 module slice_banks #(
-  parameter int VTAPS = 4
+  parameter int VTAPS = 3
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

@@ -1,6 +1,6 @@
 // Blend of the isotropic and directional kernels by the edge strength.
 module slice_blend #(
-  parameter int VTAPS = 4
+  parameter int VTAPS = 3
 ) (
   input  logic                        clk,
   input  logic [VTAPS-1:0][3:0][7:0]  iso_kernel,

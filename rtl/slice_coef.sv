@@ -1,6 +1,6 @@
 // Coefficient staging and the two copies of the kernel table.
 module slice_coef #(
-  parameter int VTAPS = 4
+  parameter int VTAPS = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -1,6 +1,6 @@
 // Sum of 4 x VTAPS products of sample and blended coefficient, with rounding offset.
 module slice_filter #(
-  parameter int VTAPS = 4,
+  parameter int VTAPS = 3,
   parameter int TOTAL_BITS = 22 + $clog2(4 * VTAPS)
 ) (
   input  logic                        clk,

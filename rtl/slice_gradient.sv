@@ -1,6 +1,6 @@
 // Luma gradients in four directions, the interpolation direction and its strength.
 module slice_gradient #(
-  parameter int VTAPS = 4
+  parameter int VTAPS = 3
 ) (
   input  logic                       clk,
   input  logic [VTAPS-1:0][3:0][9:0] luma,

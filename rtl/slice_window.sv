@@ -1,6 +1,6 @@
 // Window register of three words per tap row, column pick, white and luma.
 module slice_window #(
-  parameter int VTAPS = 4
+  parameter int VTAPS = 3
 ) (
   input  logic                          clk,
   input  logic                          scan_en,

@@ -1,0 +1,97 @@
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+THREADS ?= 8
+export BUILD_DIR RTL_DIR THREADS
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -gui
+
+.PHONY: ci-flow clean-slice clean-top
+.DELETE_ON_ERROR:
+
+ci-flow: slice-global-place
+
+# SLICE
+SLICE = $(BUILD_DIR)/slice
+SLICE_RTL = $(wildcard $(RTL_DIR)/guillemot_slice.sv $(RTL_DIR)/slice_*.sv $(RTL_DIR)/sram_*.sv \
+	$(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv)
+SLICE_DEPS = flow/kit.tcl flow/load.tcl flow/slice.cfg.tcl \
+	constraints/guillemot_slice.func.sdc constraints/guillemot_slice.shift.sdc
+SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(SLICE)/guillemot_slice_fast.lib
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract slice-image
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-pdn: $(SLICE)/pdn.odb
+slice-global-place: $(SLICE)/global_place.odb
+slice-place: $(SLICE)/place.odb
+slice-abstract: $(SLICE_VIEWS)
+slice-image: $(SLICE)/place.png
+
+$(SLICE)/synth.v: flow/synth.tcl flow/kit.tcl flow/slice.cfg.tcl $(SLICE_RTL)
+	mkdir -p $(SLICE)
+	LEVEL=slice $(YOSYS) -q -l $(SLICE)/synth.log -c flow/synth.tcl
+
+$(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_DEPS)
+	rm -f $(SLICE)/reports/summary.txt
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/floorplan.log flow/slice_floorplan.tcl
+
+$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb flow/slice_pdn.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/pdn.log flow/slice_pdn.tcl
+
+$(SLICE)/global_place.odb: $(SLICE)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/global_place.log flow/global_place.tcl
+
+$(SLICE)/place.odb: $(SLICE)/global_place.odb flow/place.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/place.log flow/place.tcl
+
+$(SLICE_VIEWS) &: $(SLICE)/place.odb flow/abstract.tcl $(SLICE_DEPS)
+	LEVEL=slice CORNER=slow $(OPENROAD_RUN) -log $(SLICE)/abstract_slow.log flow/abstract.tcl
+	LEVEL=slice CORNER=fast $(OPENROAD_RUN) -log $(SLICE)/abstract_fast.log flow/abstract.tcl
+
+$(SLICE)/place.png: $(SLICE)/place.odb flow/image.tcl
+	LEVEL=slice STAGE=place $(IMAGE_RUN) flow/image.tcl
+
+clean-slice:
+	rm -rf $(SLICE)
+
+# TOP
+TOP = $(BUILD_DIR)/top
+TOP_RTL = $(wildcard $(RTL_DIR)/*.sv)
+TOP_DEPS = flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
+	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc $(SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-image
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-global-place: $(TOP)/global_place.odb
+top-place: $(TOP)/place.odb
+top-image: $(TOP)/place.png
+
+$(TOP)/synth.v: flow/synth.tcl flow/kit.tcl flow/top.cfg.tcl $(TOP_RTL)
+	mkdir -p $(TOP)
+	LEVEL=top $(YOSYS) -q -l $(TOP)/synth.log -c flow/synth.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_DEPS)
+	rm -f $(TOP)/reports/summary.txt
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/floorplan.log flow/top_floorplan.tcl
+
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/top_pdn.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/pdn.log flow/top_pdn.tcl
+
+$(TOP)/global_place.odb: $(TOP)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/global_place.log flow/global_place.tcl
+
+$(TOP)/place.odb: $(TOP)/global_place.odb flow/place.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/place.log flow/place.tcl
+
+$(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
+	LEVEL=top STAGE=place $(IMAGE_RUN) flow/image.tcl
+
+clean-top:
+	rm -rf $(TOP)

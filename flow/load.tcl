@@ -1,0 +1,94 @@
+set level $::env(LEVEL)
+set out_dir $::env(BUILD_DIR)/$level
+source flow/kit.tcl
+source flow/$level.cfg.tcl
+file mkdir $out_dir/reports
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat [cell_libs $corner $vts] $macro_libs [dict get $block_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+if {$checkpoint eq "synth"} {
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs $vts] $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  read_verilog $out_dir/synth.v
+  link_design $design
+} else {
+  read_db $out_dir/$checkpoint.odb
+}
+
+# CONSTRAINTS
+# A name in the SDC that matches nothing stops the stage.
+utl::redirectStringBegin
+read_sdc $sdc_func
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {[regexp {STA-\d+\] .*(not found|no valid objects)} $messages]} {
+  utl::error FLW 4 "$sdc_func names objects that do not exist"
+}
+
+# Scan flops check SI only while SE is high, so the flow lets scan_en and test_mode free and times shift and
+# function paths in one pass. Both get a zero input delay here so that their loads stay constrained.
+# Sign-off holds them per mode from the two SDC files.
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach clock [dict keys $scan_chains] {
+  set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
+}
+
+# ROUTING LAYERS AND PARASITICS
+# The netlist has no tracks yet, so the routing layers are set from the floorplan on.
+if {$checkpoint ne "synth"} {
+  set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+  set_global_routing_layer_adjustment M2-$route_top_layer 0.25
+}
+source $signal_rc_script
+set_wire_rc -clock -layer $clock_layer
+
+# STAGE RESULTS
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  report_stage $stage
+}
+
+proc report_stage {stage} {
+  global out_dir
+  set cells 0
+  set area 0.0
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> tag]} {
+      dict incr counts $tag
+    }
+  }
+  set line [format "%-14s cells %6d  area %8.1f um2  LVT %5.1f%%  RVT %5.1f%%  SLVT %5.1f%%  WNS %7.1f ps  TNS %9.1f ps" \
+    $stage $cells $area \
+    [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
+    [expr {100.0 * [dict get $counts SL] / $cells}] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set summary [open $out_dir/reports/summary.txt a]
+  puts $summary $line
+  close $summary
+
+  set report $out_dir/reports/$stage.rpt
+  set handle [open $report w]
+  puts $handle $line
+  close $handle
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+    -format full_clock > $out_dir/reports/${stage}_paths.rpt
+}

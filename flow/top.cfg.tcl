@@ -1,0 +1,51 @@
+# DESIGN
+set design guillemot
+set rtl_files {
+  rtl/guillemot.sv
+  rtl/top_*.sv
+  rtl/guillemot_slice.sv
+  rtl/slice_*.sv
+  rtl/sram_line_bank.sv
+  rtl/sram_coef_table.sv
+  rtl/clock_gate.sv
+  rtl/sync_bit.sv
+  rtl/reset_sync.sv
+}
+set blackboxes {guillemot_slice}
+set sdc_func constraints/guillemot.func.sdc
+
+# LIBRARIES
+set vts {LVT RVT SLVT}
+set block_lefs [list $::env(BUILD_DIR)/slice/guillemot_slice.lef]
+set block_libs [list \
+  slow [list $::env(BUILD_DIR)/slice/guillemot_slice_slow.lib] \
+  fast [list $::env(BUILD_DIR)/slice/guillemot_slice_fast.lib]]
+
+# SYNTHESIS
+set synth_delay_target 750          ;# ps, ABC's goal below the 889 ps period
+
+# FLOORPLAN
+set slice_channel 11.664            ;# um between slice columns, at most 12
+set side_margin 4.32                ;# um, least room west and east of the slices
+set north_margin 2.16
+set south_margin 4.32
+set core_margin 1.08
+set macro_halo 1.08
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch 0.384
+set pin_depth 0.216
+
+# POWER GRID
+set grid_pin_layer M9
+
+# PLACEMENT
+set place_density 0.55
+set scan_chains {clk_pix {32 33 34} clk_apb {35}}
+
+# CLOCK TREE
+set clock_port clk_pix
+set clock_layer M5
+
+# ROUTING
+set route_top_layer M7

@@ -1,0 +1,50 @@
+include = "signoff/guillemot_slice.limits.toml"
+design = "designs/guillemot_slice.json"
+patience = 4
+
+[files]
+synth = "build/slice/synth.v"
+odb = "build/slice/final.odb"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/guillemot_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/guillemot_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Slice port budgets, one set for all eight placements
+[[timing.port]]
+name = ["rst_pix_n", "fill_*", "seq_*", "cfg_*", "coef_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"

@@ -295,12 +295,11 @@ package guillemot_model_pkg;
   function automatic void standard_table(output coef_table_t kernels);
     int kernel [VTAPS][4];
     foreach (kernels[a]) kernels[a] = '0;
-    for (int set = 0; set < 5; set++)
-      for (int q = 0; q < 4; q++)
-        for (int p = 0; p < 8; p++) begin
-          design_kernel(set, q, p, kernel);
-          kernels[table_address(set, q, p)] = pack_kernel(kernel);
-        end
+    // One loop over all 160 words, because nested short loops are unrolled by Verilator into very large code.
+    for (int word = 0; word < 160; word++) begin
+      design_kernel(word / 32, (word / 8) % 4, word % 8, kernel);
+      kernels[table_address(word / 32, (word / 8) % 4, word % 8)] = pack_kernel(kernel);
+    end
   endfunction
 
   // Every word passes the window pixel at (row, column) unchanged.

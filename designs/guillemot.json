@@ -59,12 +59,24 @@
     "files": [
       "model/guillemot_model_pkg.sv",
       "tb/guillemot_tb_pkg.sv",
+      "tb/guillemot_bench_pkg.sv",
+      "tb/guillemot_tb_if.sv",
       "tb/guillemot_tb.sv"
     ],
     "inc": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pacing",
+      "+test=underrun",
+      "+test=apb",
+      "+test=coef",
+      "+test=reset_pix",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=stream",
+      "+test=scale4x",
+      "+test=disable"
     ]
   },
   "spec": "doc/plan.rst",
@@ -78,8 +90,7 @@
   "flow": {
     "config": "flow/top.cfg.tcl",
     "sdc": [
-      "constraints/guillemot.func.sdc",
-      "constraints/guillemot.shift.sdc"
+      "constraints/guillemot.func.sdc"
     ]
   },
   "goal": {

@@ -47,13 +47,25 @@
       "rtl/guillemot.sv",
       "model/guillemot_model_pkg.sv",
       "tb/guillemot_tb_pkg.sv",
+      "tb/guillemot_bench_pkg.sv",
+      "tb/guillemot_tb_if.sv",
       "tb/guillemot_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice_0",
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pacing",
+      "+test=underrun",
+      "+test=apb",
+      "+test=coef",
+      "+test=reset_pix",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=stream",
+      "+test=scale4x",
+      "+test=disable"
     ]
   },
   "spec": "doc/plan.rst",
@@ -66,8 +78,7 @@
   "flow": {
     "config": "flow/slice.cfg.tcl",
     "sdc": [
-      "constraints/guillemot_slice.func.sdc",
-      "constraints/guillemot_slice.shift.sdc"
+      "constraints/guillemot_slice.func.sdc"
     ]
   },
   "goal": {

@@ -83,7 +83,9 @@ module guillemot #(
   logic [1:0]       apb_coef_lane;
   logic [31:0]      apb_coef_data;
 
-  top_apb_registers u_registers (
+  top_apb_registers #(
+    .LANES (VTAPS)
+  ) u_registers (
     .clk_apb      (clk_apb),
     .reset_n      (apb_reset_n),
     .scan_en      (scan_en),

@@ -1,5 +1,7 @@
 // APB slave and register file in the clk_apb domain.
-module top_apb_registers (
+module top_apb_registers #(
+  parameter int LANES = 3     // coefficient lanes a word, one a tap row
+) (
   input  logic             clk_apb,
   input  logic             reset_n,
   input  logic             scan_en,
@@ -191,11 +193,14 @@ module top_apb_registers (
         endcase
       end
 
-      // The lane steps after every COEF_DATA write and carries into the address.
+      // The lane steps after every COEF_DATA write, and after the last lane (or an unused lane 3) the address steps.
       if (write_strobe && common_hit && word == COEF_ADDR) begin
         {coef_lane, coef_address} <= apb_pwdata[9:0];
+      end else if (coef_start && coef_lane >= 2'(LANES - 1)) begin
+        coef_lane    <= 2'd0;
+        coef_address <= coef_address + 8'd1;
       end else if (coef_start) begin
-        {coef_address, coef_lane} <= {coef_address, coef_lane} + 10'd1;
+        coef_lane <= coef_lane + 2'd1;
       end
 
       if (write_strobe && slice_hit) begin

@@ -8,10 +8,13 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -gui
 
-.PHONY: ci-flow clean-slice clean-top
+.PHONY: ci-flow layout clean-slice clean-top
 .DELETE_ON_ERROR:
 
 ci-flow: slice-global-place
+
+# The slice goes to GDS and views first, since the top is built on them.
+layout: slice-gds slice-views top-gds
 
 # SLICE
 SLICE = $(BUILD_DIR)/slice
@@ -19,17 +22,25 @@ SLICE_RTL = $(wildcard $(RTL_DIR)/guillemot_slice.sv $(RTL_DIR)/slice_*.sv $(RTL
 	$(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv)
 SLICE_DEPS = flow/kit.tcl flow/load.tcl flow/slice.cfg.tcl \
 	constraints/guillemot_slice.func.sdc constraints/guillemot_slice.shift.sdc
-SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(SLICE)/guillemot_slice_fast.lib
+SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(SLICE)/guillemot_slice_typical.lib \
+	$(SLICE)/guillemot_slice_fast.lib
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-abstract slice-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-final \
+	slice-gds slice-views slice-abstract slice-image
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-pdn: $(SLICE)/pdn.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/place.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-eco: $(SLICE)/eco.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
-slice-image: $(SLICE)/place.png
+slice-image: $(SLICE)/place.png $(SLICE)/final.png
 
 $(SLICE)/synth.v: flow/synth.tcl flow/kit.tcl flow/slice.cfg.tcl $(SLICE_RTL)
 	mkdir -p $(SLICE)
@@ -48,12 +59,31 @@ $(SLICE)/global_place.odb: $(SLICE)/pdn.odb flow/global_place.tcl flow/scan_stit
 $(SLICE)/place.odb: $(SLICE)/global_place.odb flow/place.tcl $(SLICE_DEPS)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/place.log flow/place.tcl
 
-$(SLICE_VIEWS) &: $(SLICE)/place.odb flow/abstract.tcl $(SLICE_DEPS)
+$(SLICE)/cts.odb: $(SLICE)/place.odb flow/cts.tcl flow/slice_tree.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/cts.log flow/cts.tcl
+
+$(SLICE)/route.odb: $(SLICE)/cts.odb flow/route.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/route.log flow/route.tcl
+
+$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/eco.log flow/eco.tcl
+
+$(SLICE)/final.odb: $(SLICE)/eco.odb flow/fill.tcl $(SLICE_DEPS)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/fill.log flow/fill.tcl
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.tcl flow/stream.py
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/gds.log flow/gds.tcl
+
+$(SLICE_VIEWS) &: $(SLICE)/final.odb flow/abstract.tcl $(SLICE_DEPS)
 	LEVEL=slice CORNER=slow $(OPENROAD_RUN) -log $(SLICE)/abstract_slow.log flow/abstract.tcl
+	LEVEL=slice CORNER=typical $(OPENROAD_RUN) -log $(SLICE)/abstract_typical.log flow/abstract.tcl
 	LEVEL=slice CORNER=fast $(OPENROAD_RUN) -log $(SLICE)/abstract_fast.log flow/abstract.tcl
 
 $(SLICE)/place.png: $(SLICE)/place.odb flow/image.tcl
 	LEVEL=slice STAGE=place $(IMAGE_RUN) flow/image.tcl
+
+$(SLICE)/final.png: $(SLICE)/final.odb flow/image.tcl
+	LEVEL=slice STAGE=final $(IMAGE_RUN) flow/image.tcl
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -64,14 +94,20 @@ TOP_RTL = $(wildcard $(RTL_DIR)/*.sv)
 TOP_DEPS = flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
 	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc $(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-image
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-eco top-final top-gds \
+	top-image
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
-top-image: $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-image: $(TOP)/place.png $(TOP)/final.png
 
 $(TOP)/synth.v: flow/synth.tcl flow/kit.tcl flow/top.cfg.tcl $(TOP_RTL)
 	mkdir -p $(TOP)
@@ -90,8 +126,29 @@ $(TOP)/global_place.odb: $(TOP)/pdn.odb flow/global_place.tcl flow/scan_stitch.t
 $(TOP)/place.odb: $(TOP)/global_place.odb flow/place.tcl $(TOP_DEPS)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/place.log flow/place.tcl
 
+$(TOP)/cts.odb: $(TOP)/place.odb flow/cts.tcl flow/top_tree.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/cts.log flow/cts.tcl
+
+$(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/route.log flow/route.tcl
+
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl
+
+$(TOP)/final.odb: $(TOP)/eco.odb flow/fill.tcl $(TOP_DEPS)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/fill.log flow/fill.tcl
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/gds.tcl flow/stream.py
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/gds.log flow/gds.tcl
+
 $(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
 	LEVEL=top STAGE=place $(IMAGE_RUN) flow/image.tcl
 
+$(TOP)/final.png: $(TOP)/final.odb flow/image.tcl
+	LEVEL=top STAGE=final $(IMAGE_RUN) flow/image.tcl
+
 clean-top:
 	rm -rf $(TOP)
+
+include ci.mk
+include scripts/checks.mk

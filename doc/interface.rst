@@ -173,7 +173,7 @@ The panel interface asks for each output line with a one-cycle pulse on `pix_lin
 `pix_frame_req` is high in the same cycle. `pix_frame_req` without `pix_line_req` is ignored.
 
 A line is a burst of exactly 3840 words with `pix_valid` high in every cycle, `pix_eol` high on the last word and
-`pix_sof` high on the first word of line 0. Output line y of a frame holds, in word j (0 to 3839), the subpixel of
+`pix_sof` high on the first word of line 0. `pix_sof` and `pix_eol` are low whenever `pix_valid` is low. Output line y of a frame holds, in word j (0 to 3839), the subpixel of
 panel column 960k + j/4 (integer division) for slice k, channel j mod 4 (0 red, 1 green, 2 blue, 3 white).
 
 Timing of bursts:
@@ -182,7 +182,7 @@ Timing of bursts:
   its due cycle, so the first word is on the port in cycle t + 64 for a request sampled at edge t.
 - A burst starts later than its due cycle if the previous burst started less than 3856 cycles before, or if the source
   lines that it needs are not yet in the banks. Such a line counts one underrun in `LINE_COUNTS` and starts as soon as
-  both conditions are met.
+  both conditions are met, at most 128 cycles after the last pixel of its newest source line is taken.
 - Requests that arrive during a burst, or while an earlier request waits, are queued and served in order. At most 15
   requests can wait; a further one is lost.
 - A frame request abandons every queued line and every unsent line of the current frame 16 cycles before it is due,
@@ -205,7 +205,9 @@ Start and stop
 The scaler is stopped after reset. Setting `CONTROL.enable` arms it. The configuration registers are then copied to
 the pixel domain, and the scaler starts with the next frame request. It runs until `CONTROL.enable` is cleared, and
 then stops after the last line of the frame in which enable was cleared, or at the next frame request, whichever comes
-first. The frame request that finds enable cleared starts no new frame. A burst in progress is always completed.
+first. The frame request that finds enable cleared starts no new frame. A burst in progress is always completed, and
+the scaler is stopped at most 512 cycles after the last word of its last line. An armed scaler that has not started a
+frame stops as soon as it sees enable cleared.
 
 The pixel domain keeps its own copy of the configuration. Software can change the registers only while the scaler is
 stopped, so a running frame never sees a change, whatever happens on the APB side.

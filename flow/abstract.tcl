@@ -23,12 +23,22 @@ foreach line [split $text \n] {
   }
 }
 close $handle
+set clock_tree_built 1
 read_sdc $view_sdc
-source $signal_rc_script
-set_wire_rc -clock -layer $clock_layer
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out_dir/$abstract_source.spef
 
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+
+# OBSTRUCTIONS
+# The top crosses a slice on M7 only. The slice's own shapes stop short of its west, east and north edges, so
+# its routing layers are obstructed over the whole outline before the abstract is written.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  for {set index 1} {$index <= [string range $route_top_layer 1 end]} {incr index} {
+    odb::dbObstruction_create $block [$tech findLayer M$index] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

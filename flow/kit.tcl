@@ -12,6 +12,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL
 set tie_high TIEHIx1_ASAP7_75t
 set tie_low TIELOx1_ASAP7_75t
 set tap_cell TAPCELL_ASAP7_75t
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}
 
 proc cell_libs {corner vts} {
   global lib_dir corner_libs

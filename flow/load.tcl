@@ -26,21 +26,29 @@ if {$checkpoint eq "synth"} {
 }
 
 # CONSTRAINTS
-# A name in the SDC that matches nothing stops the stage.
-utl::redirectStringBegin
-read_sdc $sdc_func
-set messages [utl::redirectStringEnd]
-puts -nonewline $messages
-if {[regexp {STA-\d+\] .*(not found|no valid objects)} $messages]} {
-  utl::error FLW 4 "$sdc_func names objects that do not exist"
+# A name in the SDC that matches nothing stops the stage. Scan flops check SI only while SE is high, so the flow
+# lets scan_en and test_mode free and times shift and function paths in one pass. Both get a zero input delay
+# here so that their loads stay constrained. Sign-off holds them per mode from the two SDC files.
+proc read_constraints {} {
+  global sdc_func scan_chains
+  utl::redirectStringBegin
+  read_sdc $sdc_func
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp {STA-\d+\] .*(not found|no valid objects)} $messages]} {
+    utl::error FLW 4 "$sdc_func names objects that do not exist"
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach clock [dict keys $scan_chains] {
+    set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
+  }
 }
 
-# Scan flops check SI only while SE is high, so the flow lets scan_en and test_mode free and times shift and
-# function paths in one pass. Both get a zero input delay here so that their loads stay constrained.
-# Sign-off holds them per mode from the two SDC files.
-unset_case_analysis [get_ports {scan_en test_mode}]
-foreach clock [dict keys $scan_chains] {
-  set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
+# Port delays count from the mean clock arrival once the tree is built, which the SDC reads from this flag.
+set clock_tree_built [expr {$checkpoint ni {synth floorplan pdn global_place place}}]
+read_constraints
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # ROUTING LAYERS AND PARASITICS
@@ -78,6 +86,12 @@ proc report_stage {stage} {
     [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
     [expr {100.0 * [dict get $counts SL] / $cells}] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    append line [format "  WHS %s %6.1f ps  THS %8.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
   set summary [open $out_dir/reports/summary.txt a]
   puts $summary $line
   close $summary

@@ -15,7 +15,8 @@ set sdc_func constraints/guillemot_slice.func.sdc
 # LIBRARIES
 set vts {LVT RVT SLVT}
 set block_lefs {}
-set block_libs {slow {} fast {}}
+set block_gds {}
+set block_libs {slow {} typical {} fast {}}
 
 # SYNTHESIS
 set synth_delay_target 750          ;# ps, ABC's goal below the 889 ps period
@@ -39,9 +40,16 @@ set scan_chains {clk_pix {0 1 2 3}}  ;# clock domain and its scan_in, scan_out b
 # CLOCK TREE
 set clock_port clk_pix
 set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set cluster_size 20
+set cluster_diameter 30             ;# um
+set setup_margin 0                  ;# ps
+set hold_margin 5                   ;# ps, flat timing reads the slice's hold 4 to 6 ps worse
 
 # ROUTING
 set route_top_layer M6
 
 # VIEWS
-set abstract_source place
+set abstract_source final

@@ -67,11 +67,14 @@ set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
+# The fakeram pins sit 0.06 um above a multiple of 0.048 um, so the macros stand on the 0.048 um grid to put
+# every pin on an M4 track. Off-track pins left the detailed router without a path to some of them.
 set east_x [snap_down [expr {$core_right - $bank_width}] 0.054]
-set north_y [expr {$core_top - $bank_height}]
+set south_y [snap_up $core_bottom 0.048]
+set north_y [snap_down [expr {$core_top - $bank_height}] 0.048]
 set placements [list \
-  [lindex $tables 0] $core_left $core_bottom MY \
-  [lindex $tables 1] $east_x $core_bottom R0 \
+  [lindex $tables 0] $core_left $south_y MY \
+  [lindex $tables 1] $east_x $south_y R0 \
   [lindex $banks 0] $core_left $north_y MY \
   [lindex $banks end] $east_x $north_y R0]
 

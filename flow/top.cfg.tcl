@@ -17,8 +17,10 @@ set sdc_func constraints/guillemot.func.sdc
 # LIBRARIES
 set vts {LVT RVT SLVT}
 set block_lefs [list $::env(BUILD_DIR)/slice/guillemot_slice.lef]
+set block_gds [list $::env(BUILD_DIR)/slice/final.gds]
 set block_libs [list \
   slow [list $::env(BUILD_DIR)/slice/guillemot_slice_slow.lib] \
+  typical [list $::env(BUILD_DIR)/slice/guillemot_slice_typical.lib] \
   fast [list $::env(BUILD_DIR)/slice/guillemot_slice_fast.lib]]
 
 # SYNTHESIS
@@ -46,6 +48,15 @@ set scan_chains {clk_pix {32 33 34} clk_apb {35}}
 # CLOCK TREE
 set clock_port clk_pix
 set clock_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set cluster_size 20
+set cluster_diameter 30             ;# um
+set setup_margin 0                  ;# ps
+set hold_margin 0                   ;# ps
 
 # ROUTING
 set route_top_layer M7

@@ -2,9 +2,12 @@ include = "signoff/guillemot_slice.limits.toml"
 design = "designs/guillemot_slice.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/slice/synth.v"
-odb = "build/slice/final.odb"
+odb = "build/slice/$stage.odb"
 gds = "build/slice/final.gds"
 
 [[mode]]
@@ -23,12 +26,12 @@ name = "fakeram_256x128"
 
 # Slice port budgets, one set for all eight placements
 [[timing.port]]
-name = ["rst_pix_n", "fill_*", "seq_*", "cfg_*", "coef_*"]
+name = ["rst_pix_n", "fill_*", "seq_*", "cfg_*", "coef_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = ["out_*"]
+name = ["out_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.400]
 

@@ -1,0 +1,215 @@
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Place a clock buffer at x, y (um), driven from net, and return the net that it drives.
+proc clock_buffer {name master x y net} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# SINKS
+set slice_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set slice_pins [$inst getName] $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+  $iterm disconnect
+}
+
+# TAPS
+# Slices 2n and 2n + 1 face each other across the spine in column n. Tap n stands in the spine midway between
+# their clock pins.
+set tap_x {}
+set tap_y {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [[dict get $slice_pins u_slice_[expr {2 * $column}]] getAvgXY] found north_x north_y
+  lassign [[dict get $slice_pins u_slice_[expr {2 * $column + 1}]] getAvgXY] found south_x south_y
+  lappend tap_x [microns $north_x]
+  lappend tap_y [microns [expr {($north_y + $south_y) / 2}]]
+}
+set spine_y [lindex $tap_y 0]
+
+# TRUNK
+# The trunk runs from the clock pin up the central channel to a hub in the spine.
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set trunk_x [microns [$pin_box xMin]]
+set net [clock_buffer trunk_0 $trunk_buffer $trunk_x 2.0 $clock_net]
+set net [clock_buffer trunk_1 $trunk_buffer $trunk_x [expr {$spine_y / 2}] $net]
+set hub_net [clock_buffer hub $trunk_buffer $trunk_x $spine_y $net]
+
+# H-TREE
+# The hub drives a west and an east branch, and each branch the two taps on its side. Every tap drives the
+# clock pins of its two slices.
+set west_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
+set east_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
+set west_net [clock_buffer branch_west $trunk_buffer $west_x $spine_y \
+  [clock_buffer hub_west $trunk_buffer [expr {$trunk_x - 1.0}] $spine_y $hub_net]]
+set east_net [clock_buffer branch_east $trunk_buffer $east_x $spine_y \
+  [clock_buffer hub_east $trunk_buffer [expr {$trunk_x + 1.0}] $spine_y $hub_net]]
+set branch_nets [list $west_net $west_net $east_net $east_net]
+for {set column 0} {$column < 4} {incr column} {
+  set net [clock_buffer tap_$column $tap_buffer [lindex $tap_x $column] $spine_y [lindex $branch_nets $column]]
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    [dict get $slice_pins u_slice_$index] connect $net
+  }
+}
+
+# REGISTER BRANCHES
+# Top registers join the tap of their column, on a branch of their own that starts beside the tap. Each clock
+# gate gets a branch from the hub, which stands next to the gates.
+set register_nets {}
+set group_roots {}
+for {set column 0} {$column < 4} {incr column} {
+  set net [clock_buffer registers_$column $tap_buffer [expr {[lindex $tap_x $column] + 1.0}] $spine_y \
+    [lindex $branch_nets $column]]
+  lappend register_nets $net
+  dict set group_roots registers_$column [list [lindex $branch_nets $column] clkbuf_registers_$column/A $net]
+}
+foreach iterm $register_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs([microns $x] - [lindex $tap_x $column]) < abs([microns $x] - [lindex $tap_x $best])} {
+      set best $column
+    }
+  }
+  $iterm connect [lindex $register_nets $best]
+}
+set gated_nets {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set name [string map {. _ / _ [ _ ] _ \\ {}} [$gate getName]]
+  lassign [$gate getLocation] x y
+  set net [clock_buffer gate_$name $tap_buffer [microns $x] [microns $y] $hub_net]
+  $iterm connect $net
+  lappend gated_nets [[$gate findITerm GCLK] getNet]
+  dict set group_roots gate_$name [list $hub_net clkbuf_gate_$name/A [[$gate findITerm GCLK] getNet]]
+}
+
+# BRANCH TREES
+set apb_nets [list [[$block findBTerm clk_apb] getNet]]
+foreach iterm [[lindex $apb_nets 0] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend apb_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+detailed_placement
+set tree_nets {}
+foreach net [concat $register_nets $gated_nets $apb_nets] {
+  lappend tree_nets [$net getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets
+
+# BRANCH DELAYS
+# The top registers must be clocked together with the slices' registers. Each branch therefore gets delay buffers
+# at its root, one a round, while its registers' mean arrival at SS is short of the slice clock pins' mean
+# arrival plus the slice's own pin-to-register latency, which its timing view gives.
+set handle [open [lindex [dict get $block_libs slow] 0]]
+set text [read $handle]
+close $handle
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> slice_latency]} {
+  utl::error FLW 7 "The slice's slow view gives no clock tree latency"
+}
+
+proc clocked_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    if {$output eq "NULL"} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[$output getNet] ne "NULL"} {
+      set pins [concat $pins [clocked_pins [$output getNet]]]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slice_clock_pins {}
+dict for {name iterm} $slice_pins {
+  lappend slice_clock_pins $name/[[$iterm getMTerm] getName]
+}
+set target [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
+utl::report [format "Slice clock pins at %.1f ps, slice latency %.1f ps, register target %.1f ps" \
+  [mean_arrival $slice_clock_pins] $slice_latency $target]
+
+set groups {}
+dict for {group root} $group_roots {
+  lassign $root source pin net
+  dict set groups $group [dict create source $source pin $pin sinks [clocked_pins $net] step 18.0 count 0]
+}
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  dict for {group data} $groups {
+    set arrival [mean_arrival [dict get $data sinks]]
+    dict set groups $group arrival $arrival
+    if {[dict exists $data last]} {
+      dict set groups $group step [expr {max(5.0, $arrival - [dict get $data last])}]
+    }
+    dict set groups $group last $arrival
+    if {$target - $arrival < [dict get $groups $group step] / 2} continue
+
+    # The new buffer goes between the branch root and the buffer or gate that it drove.
+    set count [dict get $data count]
+    lassign [split [dict get $data pin] /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    $iterm disconnect
+    lassign [$inst getLocation] x y
+    set output [clock_buffer ${group}_delay_$count $delay_buffer [microns $x] [microns $y] $net]
+    $iterm connect $output
+    dict set groups $group count [expr {$count + 1}]
+    incr added
+  }
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {group data} $groups {
+  utl::report [format "%-40s %4d registers, %2d delay buffers, mean arrival %.1f ps" $group \
+    [llength [dict get $data sinks]] [dict get $data count] [mean_arrival [dict get $data sinks]]]
+}

@@ -185,10 +185,12 @@ Timing of bursts:
   both conditions are met, at most 128 cycles after the last pixel of its newest source line is taken.
 - Requests that arrive during a burst, or while an earlier request waits, are queued and served in order. At most 15
   requests can wait; a further one is lost.
-- A frame request abandons every queued line and every unsent line of the current frame 16 cycles before it is due,
+- A frame request abandons every queued line and every unsent line of the current frame 40 cycles before it is due,
   and sets the banks to wait for line 0 of a source frame. Output line 0 of the new frame is served next. Source lines
   already in the tap rows are not reused across a frame request, but a complete line 0 that waits in the fill bank is
-  taken, so a source that runs ahead lets line 0 start in its due cycle.
+  taken, so a source that runs ahead lets line 0 start in its due cycle. The line waiting in the fill bank can
+  therefore be taken or discarded, and `src_ready` rise, from 40 cycles before the frame request is due, and a frame
+  request that stops the scaler does so from then on.
 - Once all `OUT_SIZE.height` lines of a frame are sent, further line requests are discarded until a frame request.
 
 The fastest pace is one line every 3856 cycles, or 7680 panel pixels per 3856 x 0.889 ns, which is 2.24 Gpixel/s.
@@ -326,8 +328,9 @@ reset is asserted.
    * - `rst_pix_n`
      - 16 `clk_pix` cycles
      - The pixel domain stops, its configuration copy, counters and line state are cleared, and partly collected
-       coefficient words are discarded. `pix_valid` is low and `src_ready` low. A coefficient transfer in flight is
-       completed again after the reset ends. The APB registers are unchanged; if enable is still set, the scaler is
+       coefficient words are discarded. `pix_valid` is low and `src_ready` low. A coefficient lane in flight when the
+       reset starts is either taken before it, and stored only if it completes its word, or taken after the reset
+       ends. Software reloads every word that it was writing when a pixel reset came. The APB registers are unchanged; if enable is still set, the scaler is
        armed again and starts at the next frame request.
    * - `rst_apb_n`
      - 4 `clk_apb` cycles

@@ -1074,8 +1074,14 @@ package guillemot_bench_pkg;
         coef_write_at(lane_data(fresh[address], VTAPS - 1), -3.0 + n * (busy_ns - 2.0) / words.size(), -2000.0);
         wait_resets_done();
         wait_status(STATUS_LOCKED | STATUS_COEF_BUSY, 0);
+
+        // The lane in flight may have been taken before the reset or again after it, so software reloads the whole
+        // word after a second, quiet reset, and the word must then come out exactly.
+        pulse_pix_reset(0.0);
+        wait_resets_done();
+        wait_status(STATUS_LOCKED | STATUS_COEF_BUSY, 0);
         coef_address_write(address, 0);
-        for (int lane = 0; lane < VTAPS - 1; lane++) coef_plain(lane_data(fresh[address], lane));
+        for (int lane = 0; lane < VTAPS; lane++) coef_plain(lane_data(fresh[address], lane));
         model_word(address, fresh[address]);
       end
       regs.coef_manual = 0;

@@ -13,6 +13,10 @@ package guillemot_tb_pkg;
   // for "as soon as", so the bound covers the fill path, the sequencer and the 64-cycle output latency.
   localparam int READY_MARGIN = 128;
 
+  // A frame request takes or discards the waiting fill line, or stops the scaler, from this many cycles before it
+  // is due. The sequencer acts 16 cycles ahead of its own due, which leads the port by the 24-cycle output path.
+  localparam int FRAME_LEAD = 40;
+
   // RESETS
   localparam int PIX_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
@@ -232,6 +236,7 @@ package guillemot_tb_pkg;
     longint      waiting_cycle;
     longint      last_complete;
     longint      last_frame_start;
+    longint      release_cycle;          // a pending frame request may empty the fill bank from here
 
     function new();
       width = 1;
@@ -248,6 +253,7 @@ package guillemot_tb_pkg;
       waiting = 0;
       last_complete = -1000000;
       last_frame_start = -1000000;
+      release_cycle = longint'(64'h7fff_ffff_ffff_ffff);
       buffer_content = 0;
     endfunction
 
@@ -339,7 +345,8 @@ package guillemot_tb_pkg;
 
     function void take(beat_t beat, longint cycle);
       if (!counting) return;
-      if (waiting) fail($sformatf("source pixel taken at cycle %0d while line %0d waited in the fill bank", cycle, waiting_line));
+      if (waiting && cycle < release_cycle)
+        fail($sformatf("source pixel taken at cycle %0d while line %0d waited in the fill bank", cycle, waiting_line));
 
       if (beat.sof) begin
         if (aligned && column > 0 && line < height) count_error(cycle);
@@ -695,6 +702,14 @@ package guillemot_tb_pkg;
 
       model.cfg = cfg;
       while (delayed.size() > 0 && delayed[0].due <= cycle) fall_due(delayed.pop_front(), cycle);
+
+      source.release_cycle = longint'(64'h7fff_ffff_ffff_ffff);
+      foreach (delayed[n]) begin
+        if (delayed[n].frame) begin
+          source.release_cycle = delayed[n].due - FRAME_LEAD;
+          break;
+        end
+      end
 
       // word of a running burst
       if (burst) begin

@@ -338,8 +338,9 @@ reset is asserted.
        scaler completes its frame and stops, with the configuration it started with. A coefficient transfer in flight
        is completed or dropped as a whole.
 
-`src_ready` stays low for 8 cycles after `rst_pix_n` rises, and `apb_pready` for 3 `clk_apb` cycles after `rst_apb_n`
-rises. No transfer is taken on either interface while the logic behind it is in reset. Line requests during the pixel
+`src_ready` is low from the second rising edge of `clk_pix` after `rst_pix_n` falls, and `apb_pready` from the first
+rising edge of `clk_apb` after `rst_apb_n` falls. `src_ready` stays low for 8 cycles after `rst_pix_n` rises, and
+`apb_pready` for 3 `clk_apb` cycles after `rst_apb_n` rises. No transfer is taken on either interface while the logic behind it is in reset. Line requests during the pixel
 reset and those 8 cycles are ignored.
 
 In shift mode (`test_mode` high) each reset synchronizer passes its pin straight through, so scan patterns control the

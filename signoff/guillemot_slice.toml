@@ -51,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or test multiplexer; the port is kept so that the slice's test interface matches the top's, which reads test_mode at its synchronizers"

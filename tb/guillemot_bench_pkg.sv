@@ -43,6 +43,8 @@ package guillemot_bench_pkg;
     int             pix_previous_low = 0;
     int             pix_high_edges = 0;
     bit             pix_seen_reset = 0;
+    real            pix_fall_time = -1.0e9;
+    bit             pix_fall_clean = 0;       // the last reset fell between two rising edges
     longint         arm_edge = 0;
     longint         judge_ready_edge = 0;
 
@@ -69,6 +71,24 @@ package guillemot_bench_pkg;
     } planned_t;
 
     planned_t       request_plan [$];
+
+    // A reset that falls within 10 ps of a rising edge has no defined first edge, so its latency is not judged.
+    function automatic bit clean_fall(real since_fall, real period);
+      return since_fall > 0.010 && since_fall < period - 0.010;
+    endfunction
+
+    task reset_watch();
+      fork
+        forever begin
+          @(negedge vif.rst_pix_n);
+          pix_fall_time = $realtime;
+        end
+        forever begin
+          @(negedge vif.rst_apb_n);
+          apb_fall_time = $realtime;
+        end
+      join
+    endtask
 
     function automatic void pixel_reset_seen();
       pix_seen_reset = 1;
@@ -100,9 +120,14 @@ package guillemot_bench_pkg;
       rst_now = vif.rst_pix_n;
 
       if (!rst_now) begin
-        if (pix_low_edges == 0) pixel_reset_seen();
+        if (pix_low_edges == 0) begin
+          pix_fall_clean = pix_high_edges > 0 && clean_fall($realtime - pix_fall_time, period_ns);
+          pixel_reset_seen();
+        end
         pix_low_edges++;
         pix_high_edges = 0;
+        if (pix_fall_clean && pix_low_edges > 2 && s_src_ready !== 1'b0)
+          fail($sformatf("src_ready high after the second rising edge of clk_pix in the pixel reset, at pixel edge %0d", pixel_edge - 1));
       end
       else begin
         pix_high_edges++;
@@ -207,6 +232,8 @@ package guillemot_bench_pkg;
     int     apb_previous_low = 0;
     int     apb_high_edges = 0;
     bit     apb_seen_reset = 0;
+    real    apb_fall_time = -1.0e9;
+    bit     apb_fall_clean = 0;
     logic   s_pready = 1'b0;
     real    apb_next_drive = -1.0;
     real    apb_done_time = 0.0;
@@ -222,9 +249,14 @@ package guillemot_bench_pkg;
       apb_edge++;
       rst_now = vif.rst_apb_n;
       if (!rst_now) begin
-        if (apb_low_edges == 0) apb_reset_seen();
+        if (apb_low_edges == 0) begin
+          apb_fall_clean = apb_high_edges > 0 && clean_fall($realtime - apb_fall_time, apb_period_ns);
+          apb_reset_seen();
+        end
         apb_low_edges++;
         apb_high_edges = 0;
+        if (apb_fall_clean && apb_low_edges > 1 && s_pready !== 1'b0)
+          fail($sformatf("apb_pready high after the first rising edge of clk_apb in the APB reset, at APB edge %0d", apb_edge - 1));
       end
       else begin
         apb_high_edges++;
@@ -481,6 +513,37 @@ package guillemot_bench_pkg;
           vif.rst_apb_n = 1'b1;
         end
       join_none
+    endtask
+
+    // Each reset falls a fraction of a period after a rising edge, and the edge steps check its latency. src_ready
+    // must be high when the pixel reset falls, or the check would pass whatever the design does.
+    task automatic timed_pix_reset(real fraction);
+      longint start;
+      start = pixel_edge;
+      while (s_src_ready !== 1'b1) begin
+        if (pixel_edge - start > 20000) fail("bench: src_ready stayed low before a timed pixel reset");
+        wait_pixel(1);
+      end
+      @(posedge vif.clk_pix);
+      #(fraction * period_ns);
+      if (vif.src_ready !== 1'b1) fail("bench: src_ready fell just before a timed pixel reset");
+      vif.rst_pix_n = 1'b0;
+      #(PIX_RESET_CYCLES * period_ns + 0.002);
+      vif.rst_pix_n = 1'b1;
+      wait_resets_done();
+      if (!pix_fall_clean) fail("bench: the timed pixel reset was not placed between rising edges");
+    endtask
+
+    task automatic timed_apb_reset(real fraction);
+      wait_apb(2);
+      #(fraction * apb_period_ns);
+      if (vif.apb_pready !== 1'b1) fail("bench: apb_pready low before a timed APB reset");
+      vif.rst_apb_n = 1'b0;
+      #(APB_RESET_CYCLES * apb_period_ns + 0.002);
+      vif.rst_apb_n = 1'b1;
+      apb_next_drive = -1.0;
+      wait_resets_done();
+      if (!apb_fall_clean) fail("bench: the timed APB reset was not placed between rising edges");
     endtask
 
     // CHECKS
@@ -859,6 +922,18 @@ package guillemot_bench_pkg;
       wait_quiet();
       check_counts();
       stop_scaler();
+
+      // Offsets below 1/8 column keep the phase of word 0 and set the fraction bits that the standard values leave at 0.
+      step("slice starts off the subpixel grid");
+      cfg.hstep += random.range(3, 15);
+      for (int k = 0; k < SLICES; k++) cfg.slice_hstart[k] += random.range(1, 8191);
+      write_config(cfg);
+      enable_scaler();
+      send_frame(IMAGE_MIXED, seed + 2, cfg);
+      send_frame(IMAGE_MIXED, seed + 3, cfg);
+      run_frame(4, 3900);
+      wait_quiet();
+      stop_scaler();
     endtask
 
     task automatic test_disable();
@@ -1106,6 +1181,14 @@ package guillemot_bench_pkg;
         wait_quiet();
         stop_scaler();
       end
+
+      step("pixel reset latency, stopped and armed");
+      timed_pix_reset(0.3);
+      timed_pix_reset(0.8);
+      enable_scaler();
+      timed_pix_reset(0.55);
+      wait_status(STATUS_RUNNING, STATUS_RUNNING);
+      stop_scaler();
     endtask
 
     task automatic test_reset_apb();
@@ -1234,6 +1317,11 @@ package guillemot_bench_pkg;
       wait_quiet();
       stop_scaler();
       reg_read(STATUS, data);
+
+      step("APB reset latency");
+      timed_apb_reset(0.3);
+      timed_apb_reset(0.75);
+      reg_expect(CONTROL, '0);
     endtask
 
     task automatic test_reset_both();
@@ -1335,6 +1423,7 @@ package guillemot_bench_pkg;
     endtask
 
     task automatic test_stream();
+      localparam int SHORT_LINES = 40;
       config_t     cfg;
       coef_table_t kernels;
       int          words [$];
@@ -1371,9 +1460,11 @@ package guillemot_bench_pkg;
       send_line(IMAGE_MIXED, seed + 2, 2, width, 0, 1);
       send_frame(IMAGE_MIXED, seed + 3, cfg);
 
-      // frame 3: a src_sof cuts line 1 and starts the frame again
+      // frame 3: a src_sof cuts line 1 and starts the frame again, then short lines, each cut by the next src_sof,
+      // take the error count past 32
       send_line(IMAGE_MIXED, seed + 4, 0, width, 1, 1);
       send_line(IMAGE_MIXED, seed + 4, 1, 300, 0, 0);
+      for (int n = 0; n < SHORT_LINES; n++) send_line(IMAGE_MIXED, seed + 4, 0, 1 + n % 5, 1, 0);
       send_frame(IMAGE_MIXED, seed + 5, cfg);
 
       // frame 4: a source frame without src_sof, then one with an extra src_eol in line 1
@@ -1415,7 +1506,8 @@ package guillemot_bench_pkg;
       wait_quiet();
       if (panel.lines_done != done + 2 + cfg.out_height)
         fail($sformatf("%0d lines around the abandoned frame, expected %0d", panel.lines_done - done, 2 + cfg.out_height));
-      if (source.errors != 6) fail($sformatf("bench: %0d line errors counted, expected 6", source.errors));
+      if (source.errors != 6 + SHORT_LINES)
+        fail($sformatf("bench: %0d line errors counted, expected %0d", source.errors, 6 + SHORT_LINES));
       check_counts();
       stop_scaler();
     endtask
@@ -1455,6 +1547,7 @@ package guillemot_bench_pkg;
       fork
         pixel_loop();
         apb_loop();
+        reset_watch();
         watchdog();
       join_none
 

@@ -74,12 +74,35 @@ module guillemot_tb;
     pix_frame_req = bus.pix_frame_req;
   end
 
+  // RESET DRIVE
+  // A class write to the interface does not wake the design's combinational logic either, and a reset that reaches
+  // its flops through gates would then assert only at the next clock edge. Module processes copy each reset as soon
+  // as it changes.
+  logic        rst_pix_n;
+  logic        rst_apb_n;
+
+  initial begin : pixel_reset_drive
+    rst_pix_n = bus.rst_pix_n;
+    forever begin
+      @(bus.rst_pix_n);
+      rst_pix_n = bus.rst_pix_n;
+    end
+  end
+
+  initial begin : apb_reset_drive
+    rst_apb_n = bus.rst_apb_n;
+    forever begin
+      @(bus.rst_apb_n);
+      rst_apb_n = bus.rst_apb_n;
+    end
+  end
+
   // DUT
   guillemot dut (
     .clk_pix       (bus.clk_pix),
-    .rst_pix_n     (bus.rst_pix_n),
+    .rst_pix_n     (rst_pix_n),
     .clk_apb       (bus.clk_apb),
-    .rst_apb_n     (bus.rst_apb_n),
+    .rst_apb_n     (rst_apb_n),
     .src_valid     (src_valid),
     .src_ready     (bus.src_ready),
     .src_data      (src_data),

@@ -61,7 +61,7 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - +3.5 (FF)
      - 0
      - 0 (router)
-     - First slice route
+     - First slice route; Slice sign-off
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

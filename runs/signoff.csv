@@ -1,0 +1,14 @@
+name,figure,value
+guillemot_slice,bench_gpixel_per_s,2.2419
+guillemot_slice,cell_area_um2,4132.37
+guillemot_slice,core_area_um2,17246.9
+guillemot_slice,die_area_um2,17818.9
+guillemot_slice,excepted_endpoints,0
+guillemot_slice,exceptions,4
+guillemot_slice,hold_slack_ns,0.0035
+guillemot_slice,period_ns,0.889
+guillemot_slice,power_mw,50.3767
+guillemot_slice,setup_slack_ns,0.001332
+guillemot_slice,synth_cells,25605
+guillemot_slice,timed_endpoints,15814
+guillemot_slice,wire_length_um,152337

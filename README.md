@@ -8,34 +8,43 @@ sequencer, the scatter of source columns and the gather of one 80-bit word per c
 
 ![Placed top level: eight slices in two rows, the spine between them](runs/images/top_place.png)
 
-**The design is not signed off.** Both levels are placed, and the slice is routed, but no whole sign-off run has been
-made, and several targets below are open. signoff/pending and tb/pending list every known miss.
+**The design is not signed off.** The slice (`guillemot_slice`) gives SIGNOFF PASS on its routed layout. The top is
+placed and has a clock tree, but it is not routed and has no GDS, so no whole sign-off run of the top, and no flat
+timing run over both levels, has been made. signoff/pending lists every known miss.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | Slice sign-off, 2becd41 |
+| pixel clock at SS, routed slice | 889 ps | setup +1.3 ps, hold at FF +3.5 ps (sign-off) | run 4, 2becd41 |
 | pixel clock at SS, placed slice | 889 ps, WNS >= -45 ps | WNS 0.0 ps | run 2, c1b9295 |
 | pixel clock at SS, placed top | 889 ps, WNS >= -45 ps | WNS +13.4 ps | run 3, c1b9295 |
-| pixel clock at SS, routed slice | 889 ps | WNS +1.3 ps, hold at FF +3.5 ps (flow's own timing) | run 4 |
-| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload` |
-| insertion delay, both levels | <= 595 ps | slice alone 233 ps; top not built | run 4 |
-| skew, both levels | <= 100 ps (30 ps in a slice) | slice alone 129 ps, open | run 4 |
+| pixel clock at SS, routed top | 889 ps | not routed; -61.8 ps after global-route repair (flow) | in progress |
+| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 13c3619 |
+| insertion delay, both levels | <= 595 ps | slice alone 182 ps (sign-off); over both levels not measured | run 4 |
+| skew, both levels | <= 100 ps, 30 ps in a slice | slice registers 23 ps (sign-off), 129 ps with the gated lanes (flow); over both levels not measured | run 4 |
 | slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um | run 2 |
 | block outline | 2:1, channels <= 12 um | 576.72 x 288.36 um, 11.66 um channels | run 3 |
-| SLVT share | <= 32% of cells | slice 6.3%, top 3.1% | runs 3 and 4 |
-| static IR drop | 1.5% a level | not measured by sign-off yet | none |
-| slice size | estimate 24,000 cells | 25,611 after synthesis | trial synthesis |
+| SLVT share | <= 32% of cells | slice 6.3%, top 3.1%, 6.1% in all | runs 3 and 4 |
+| static IR drop | 1.5% a level | slice 0.46% (sign-off); top not measured | run 4 |
+| coverage | 90% lines and branches | 99.4% and 98.8% | Slice sign-off |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | bench, 13c3619 |
+| slice size | estimate 24,000 cells | 25,605 after synthesis | trial synthesis |
 
 Figures come from the flow's own reports unless marked otherwise; the records in runs/ give the lines behind them.
 The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a 10% derate.
 
 ## Closed and open
 
-- Closed: specification, model, RTL at full size for both levels, constraints by mode, the flow through detailed
-  placement at both levels, and the slice through routing and a hold ECO.
-- Open: the slice's clock skew, the top's clock tree and routing, GDS at the top, the whole `signoff` run at both
-  levels, the flat timing run, and four bench runs (tb/pending).
+- Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3), the bench (eleven runs, every
+  word checked), constraints by mode, the flow through detailed placement at both levels, and the slice through
+  routing, a hold ECO, GDS and sign-off.
+- Open: the top's routing, ECO and GDS (its layout so far comes from RTL before commit 62f7ba8, so it must be rebuilt
+  from synthesis), the whole sign-off run of the top, the flat timing run over both levels with insertion delay and
+  skew, the scan shift simulation on the final netlists, and the skew inside the slice against the plan's 30 ps.
+- Known weakness: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software reloads
+  the word in progress (interface note, section Resets).
 
 ## Using it
 

@@ -37,3 +37,4 @@ images:
 	convert $(BUILD_DIR)/slice/place.png -resize 600x600 -colors 64 runs/images/slice_place.png
 	convert $(BUILD_DIR)/slice/final.png -resize 600x600 -colors 64 runs/images/slice_final.png
 	convert $(BUILD_DIR)/top/place.png -resize 900x450 -colors 64 runs/images/top_place.png
+	convert $(BUILD_DIR)/top/route.png -resize 900x450 -colors 64 runs/images/top_route.png

@@ -28,7 +28,9 @@ if {$checkpoint eq "synth"} {
 # CONSTRAINTS
 # A name in the SDC that matches nothing stops the stage. Scan flops check SI only while SE is high, so the flow
 # lets scan_en and test_mode free and times shift and function paths in one pass. Both get a zero input delay
-# here so that their loads stay constrained. Sign-off holds them per mode from the two SDC files.
+# here so that their loads stay constrained. The delay counts from the mean clock arrival, as the SDC's port
+# delays do, because counted from the clock edge it asks for a clock latency of hold buffers on every scan
+# enable. Sign-off holds both ports constant from the two SDC files.
 proc read_constraints {} {
   global sdc_func scan_chains
   utl::redirectStringBegin
@@ -40,7 +42,7 @@ proc read_constraints {} {
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
   foreach clock [dict keys $scan_chains] {
-    set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
+    set_input_delay 0 {*}[at_mean_arrival $clock] -add_delay [get_ports {scan_en test_mode}]
   }
 }
 

@@ -70,6 +70,8 @@ set west_net [clock_buffer branch_west $trunk_buffer $west_x $spine_y \
   [clock_buffer hub_west $trunk_buffer [expr {$trunk_x - 1.0}] $spine_y $hub_net]]
 set east_net [clock_buffer branch_east $trunk_buffer $east_x $spine_y \
   [clock_buffer hub_east $trunk_buffer [expr {$trunk_x + 1.0}] $spine_y $hub_net]]
+set hub_west_buffer [[$block findInst clkbuf_hub_west] findITerm Y]
+set hub_east_buffer [[$block findInst clkbuf_hub_east] findITerm Y]
 set branch_nets [list $west_net $west_net $east_net $east_net]
 for {set column 0} {$column < 4} {incr column} {
   set net [clock_buffer tap_$column $tap_buffer [lindex $tap_x $column] $spine_y [lindex $branch_nets $column]]
@@ -79,15 +81,18 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # REGISTER BRANCHES
-# Top registers join the tap of their column, on a branch of their own that starts beside the tap. Each clock
-# gate gets a branch from the hub, which stands next to the gates.
+# Top registers join the tap of their column, on a branch of their own that starts beside the tap. The inner
+# columns hold the most registers and the deepest branches, so theirs are fed from the hub's wire, which passes
+# their taps on its way out, and not from the branch buffer. Each clock gate gets a branch from the hub, which
+# stands next to the gates.
 set register_nets {}
 set group_roots {}
+set feed_nets [list $west_net [$hub_west_buffer getNet] [$hub_east_buffer getNet] $east_net]
 for {set column 0} {$column < 4} {incr column} {
-  set net [clock_buffer registers_$column $tap_buffer [expr {[lindex $tap_x $column] + 1.0}] $spine_y \
-    [lindex $branch_nets $column]]
+  set feed [lindex $feed_nets $column]
+  set net [clock_buffer registers_$column $tap_buffer [expr {[lindex $tap_x $column] + 1.0}] $spine_y $feed]
   lappend register_nets $net
-  dict set group_roots registers_$column [list [lindex $branch_nets $column] clkbuf_registers_$column/A $net]
+  dict set group_roots registers_$column [list $feed clkbuf_registers_$column/A $net]
 }
 foreach iterm $register_pins {
   lassign [$iterm getAvgXY] found x y
@@ -117,7 +122,16 @@ foreach iterm [[lindex $apb_nets 0] getITerms] {
     lappend apb_nets [[[$iterm getInst] findITerm GCLK] getNet]
   }
 }
+# The tree builder would buffer the long trunk and branch wires where it sees fit, which breaks their symmetry.
 detailed_placement
+set register_names [lmap net $register_nets {$net getName}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]] && [$net getName] ni $register_names} {
+    lappend held_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $held_nets
 set tree_nets {}
 foreach net [concat $register_nets $gated_nets $apb_nets] {
   lappend tree_nets [$net getName]
@@ -125,6 +139,7 @@ foreach net [concat $register_nets $gated_nets $apb_nets] {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets
+unset_dont_touch $held_nets
 
 # BRANCH DELAYS
 # The top registers must be clocked together with the slices' registers. Each branch therefore gets delay buffers
@@ -166,6 +181,7 @@ proc mean_arrival {pins} {
 }
 
 set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
 set slice_clock_pins {}
 dict for {name iterm} $slice_pins {
@@ -205,10 +221,11 @@ for {set round 0} {$round < 12} {incr round} {
     incr added
   }
   if {$added == 0} break
+
+  # Legalizing moves the new buffers in the crowded spine, so each round is judged on legal positions.
+  detailed_placement
   estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 dict for {group data} $groups {
   utl::report [format "%-40s %4d registers, %2d delay buffers, mean arrival %.1f ps" $group \
     [llength [dict get $data sinks]] [dict get $data count] [mean_arrival [dict get $data sinks]]]

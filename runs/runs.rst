@@ -62,6 +62,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (router)
      - First slice route; Slice sign-off
+   * - 5
+     - top
+     - routed, before ECO
+     - 12,227
+     - 1,781.2
+     - -31.6
+     - -180.7
+     - -12.3 (SS), -11.2 (FF)
+     - 0
+     - 0 (router)
+     - First top route
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -1,0 +1,63 @@
+First top route
+===============
+
+The top was taken through its clock tree and routing with the routed slice's views (`make top-route`). Its netlist
+is the synthesis of 00:42, which predates the COEF_ADDR fix of commit 62f7ba8, so this layout is a timing and
+routing trial and must be rebuilt from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold SS (ps)
+     - worst hold FF (ps)
+   * - detailed placement
+     - 10,822
+     - -5.7
+     - -5.7
+     - +20.0
+     - +0.2
+   * - clock tree
+     - 11,929
+     - -26.8
+     - -113.6
+     - +1.1
+     - 0.0
+   * - global route, before repair
+     - 11,929
+     - -94.3
+     - -21,689.3
+     - -9.2
+     - -7.4
+   * - global route, repaired
+     - 12,227
+     - -61.8
+     - -1,070.9
+     - +0.7
+     - -0.3
+   * - detailed route
+     - 12,227
+     - -31.6
+     - -180.7
+     - -12.3
+     - -11.2
+
+Global routing had no overflow (10.6% of resources used, M7 at 0.9%), and the router's own check found no violation.
+
+The top's clock tree is far from the plan. Its report reads::
+
+    Clock clk_pix
+      199.6         network latency u_status_transfer.error_count[13]$_SDFF_PP0_/CLK
+              501.4 network latency u_scatter.spine_column[21]$_DFF_P_/CLK
+      199.6   501.4 latency
+              301.7 skew
+
+The plan puts every top register inside the slices' arrival window, which is the slice pin arrival plus the slice's
+own 182 ps. Here the spine registers of the scatter arrive latest and the status registers earliest, 302 ps apart,
+and the path and hold misses above follow from that spread. The hold ECO and the tree's rebalancing were not run
+before the session ended. Insertion delay and skew over both levels are not measured.
+
+Picture: images/top_route.png (cells only, written by flow/image.tcl with STAGE=route).

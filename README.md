@@ -9,8 +9,8 @@ sequencer, the scatter of source columns and the gather of one 80-bit word per c
 ![Placed top level: eight slices in two rows, the spine between them](runs/images/top_place.png)
 
 **The design is not signed off.** The slice (`guillemot_slice`) gives SIGNOFF PASS on its routed layout. The top is
-placed and has a clock tree, but it is not routed and has no GDS, so no whole sign-off run of the top, and no flat
-timing run over both levels, has been made. signoff/pending lists every known miss.
+routed as a trial, from a netlist that predates the last RTL fix, with 302 ps of clock skew among its own registers
+and no ECO or GDS yet, so no whole sign-off run of the top, and no flat timing run over both levels, has been made. signoff/pending lists every known miss.
 
 ## Targets
 
@@ -20,7 +20,7 @@ timing run over both levels, has been made. signoff/pending lists every known mi
 | pixel clock at SS, routed slice | 889 ps | setup +1.3 ps, hold at FF +3.5 ps (sign-off) | run 4, 2becd41 |
 | pixel clock at SS, placed slice | 889 ps, WNS >= -45 ps | WNS 0.0 ps | run 2, c1b9295 |
 | pixel clock at SS, placed top | 889 ps, WNS >= -45 ps | WNS +13.4 ps | run 3, c1b9295 |
-| pixel clock at SS, routed top | 889 ps | not routed; -61.8 ps after global-route repair (flow) | in progress |
+| pixel clock at SS, routed top | 889 ps | -31.6 ps setup, -12.3 ps hold (SS), before ECO, stale netlist (flow) | run 5 |
 | throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 13c3619 |
 | insertion delay, both levels | <= 595 ps | slice alone 182 ps (sign-off); over both levels not measured | run 4 |
 | skew, both levels | <= 100 ps, 30 ps in a slice | slice registers 23 ps (sign-off), 129 ps with the gated lanes (flow); over both levels not measured | run 4 |
@@ -40,8 +40,8 @@ The SRAM timing views are typical only, so every figure that includes an SRAM pa
 - Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3), the bench (eleven runs, every
   word checked), constraints by mode, the flow through detailed placement at both levels, and the slice through
   routing, a hold ECO, GDS and sign-off.
-- Open: the top's routing, ECO and GDS (its layout so far comes from RTL before commit 62f7ba8, so it must be rebuilt
-  from synthesis), the whole sign-off run of the top, the flat timing run over both levels with insertion delay and
+- Open: the top's clock tree balance, ECO and GDS (its layout so far comes from RTL before commit 62f7ba8, so it
+  must be rebuilt from synthesis), the whole sign-off run of the top, the flat timing run over both levels with insertion delay and
   skew, the scan shift simulation on the final netlists, and the skew inside the slice against the plan's 30 ps.
 - Known weakness: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software reloads
   the word in progress (interface note, section Resets).

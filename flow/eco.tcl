@@ -14,9 +14,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Extracted parasitics show the last few misses that the global routes hid, mostly hold at the fast corner.
+# Extracted parasitics show the last few misses that the global routes hid. Setup is mended by Vt swaps and
+# sizing only, because rebuffering on the routes of an incremental start stops on route trees that miss pins
+# (RSZ-0074) or crashes.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,10 +1,12 @@
+import os
 import sys
 
 import klayout.db as db
 
 design, def_file, gds_file, tech_file, lef_list, gds_list = sys.argv[1:7]
-lef_files = lef_list.split()
-cell_gds_files = gds_list.split()
+# The DEF reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+lef_files = [os.path.abspath(path) for path in lef_list.split()]
+cell_gds_files = [os.path.abspath(path) for path in gds_list.split()]
 
 # DEF AND LEF
 technology = db.Technology()

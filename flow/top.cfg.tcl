@@ -51,12 +51,13 @@ set clock_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_R
+set delay_step 25                   ;# ps, one delay buffer at SS
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set cluster_size 20
 set cluster_diameter 30             ;# um
 set setup_margin 0                  ;# ps
-set hold_margin 0                   ;# ps
+set hold_margin 5                   ;# ps
 
 # ROUTING
 set route_top_layer M7

@@ -94,7 +94,34 @@ for {set column 0} {$column < 4} {incr column} {
   lappend register_nets $net
   dict set group_roots registers_$column [list $feed clkbuf_registers_$column/A $net]
 }
+
+# Registers south of the spine (reset synchronizers and status transfer by the south pins) get a branch of their
+# own from the first trunk segment, with its root at their centre. On a column's branch they hung on a 140 um
+# wire.
+set south_edge [expr {[lindex $tap_y 0] - 7.0}]
+set south_pins {}
+set south_x 0.0
+set south_y 0.0
 foreach iterm $register_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {[microns $y] < $south_edge} {
+    lappend south_pins $iterm
+    set south_x [expr {$south_x + [microns $x]}]
+    set south_y [expr {$south_y + [microns $y]}]
+  }
+}
+if {[llength $south_pins] > 0} {
+  set trunk_net [[[$block findInst clkbuf_trunk_1] findITerm A] getNet]
+  set net [clock_buffer registers_south $tap_buffer [expr {$south_x / [llength $south_pins]}] \
+    [expr {$south_y / [llength $south_pins]}] $trunk_net]
+  lappend register_nets $net
+  dict set group_roots registers_south [list $trunk_net clkbuf_registers_south/A $net]
+  foreach iterm $south_pins {
+    $iterm connect $net
+  }
+}
+foreach iterm $register_pins {
+  if {[$iterm getNet] ne "NULL"} continue
   lassign [$iterm getAvgXY] found x y
   set best 0
   for {set column 1} {$column < 4} {incr column} {
@@ -104,6 +131,7 @@ foreach iterm $register_pins {
   }
   $iterm connect [lindex $register_nets $best]
 }
+
 set gated_nets {}
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
@@ -122,8 +150,9 @@ foreach iterm [[lindex $apb_nets 0] getITerms] {
     lappend apb_nets [[[$iterm getInst] findITerm GCLK] getNet]
   }
 }
-# The tree builder would buffer the long trunk and branch wires where it sees fit, which breaks their symmetry.
 detailed_placement
+
+# The tree builder would buffer the long trunk and branch wires where it sees fit, which breaks their symmetry.
 set register_names [lmap net $register_nets {$net getName}]
 set held_nets {}
 foreach net [$block getNets] {
@@ -194,18 +223,13 @@ utl::report [format "Slice clock pins at %.1f ps, slice latency %.1f ps, registe
 set groups {}
 dict for {group root} $group_roots {
   lassign $root source pin net
-  dict set groups $group [dict create source $source pin $pin sinks [clocked_pins $net] step 18.0 count 0]
+  dict set groups $group [dict create source $source pin $pin sinks [clocked_pins $net] count 0]
 }
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   set added 0
   dict for {group data} $groups {
     set arrival [mean_arrival [dict get $data sinks]]
-    dict set groups $group arrival $arrival
-    if {[dict exists $data last]} {
-      dict set groups $group step [expr {max(5.0, $arrival - [dict get $data last])}]
-    }
-    dict set groups $group last $arrival
-    if {$target - $arrival < [dict get $groups $group step] / 2} continue
+    if {$target - $arrival < $delay_step / 2} continue
 
     # The new buffer goes between the branch root and the buffer or gate that it drove.
     set count [dict get $data count]
@@ -225,6 +249,13 @@ for {set round 0} {$round < 12} {incr round} {
   # Legalizing moves the new buffers in the crowded spine, so each round is judged on legal positions.
   detailed_placement
   estimate_parasitics -placement
+}
+# The trunk, hub, branch and tap buffers stay where they are from here on. Later legalizing around hold buffers
+# moved them and cost the H-tree its balance after routing.
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(trunk|hub|branch|tap)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 dict for {group data} $groups {
   utl::report [format "%-40s %4d registers, %2d delay buffers, mean arrival %.1f ps" $group \

@@ -57,7 +57,34 @@ The top's clock tree is far from the plan. Its report reads::
 
 The plan puts every top register inside the slices' arrival window, which is the slice pin arrival plus the slice's
 own 182 ps. Here the spine registers of the scatter arrive latest and the status registers earliest, 302 ps apart,
-and the path and hold misses above follow from that spread. The hold ECO and the tree's rebalancing were not run
-before the session ended. Insertion delay and skew over both levels are not measured.
+and the path and hold misses above follow from that spread. A later round rebuilt the tree with its own branch for the
+south registers and fixed the tree buffers in place, and added a scripted ECO and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS / TNS (ps)
+     - worst hold SS / FF (ps)
+   * - clock tree
+     - 11,923
+     - -21.2 / -872
+     - +5.3 / +5.0
+   * - detailed route, extracted
+     - 12,342
+     - -70.2 / -1,804
+     - +3.3 / -2.2
+   * - ECO, final
+     - 12,452
+     - -81.2 / -1,937
+     - +14.7 / +4.4
+
+The top's own pixel registers then arrive at 403 to 472 ps (69 ps apart), the slice clock pins at 263 to 306 ps, so the
+worst insertion is about 472 ps against 595. A first sign-off of timing and layout on this final top found setup
+-57 ps from `src_valid` into the source logic placed mid-spine, hold -10.7 ps at FF on `src_data`, shift-mode removal
+-106 ps at the pixel reset synchronizer, and clock slew of 75 ps against 60 under one clock gate (signoff/pending).
+The ECO mends setup by threshold swaps and sizing only, because repair on the routed database crashed. Flat skew over
+both levels was not measured.
 
 Picture: images/top_route.png (cells only, written by flow/image.tcl with STAGE=route).

@@ -38,7 +38,7 @@ module slice_gradient #(
 
   // DISTANCES
   logic [5:0][9:0] horizontal_q;
-  logic [5:0][9:0] vertical_q;
+  logic [5:0][9:0] vertical_q;  // 2 and 5 stay zero where rows 2 and 3 are one tap row
   logic [4:0][9:0] falling_q;   // entry 0 counts twice
   logic [4:0][9:0] rising_q;    // entry 0 counts twice
 
@@ -52,10 +52,8 @@ module slice_gradient #(
 
     vertical_q[0] <= distance(y[0][1], y[1][1]);
     vertical_q[1] <= distance(y[1][1], y[2][1]);
-    vertical_q[2] <= distance(y[2][1], y[3][1]);
     vertical_q[3] <= distance(y[0][2], y[1][2]);
     vertical_q[4] <= distance(y[1][2], y[2][2]);
-    vertical_q[5] <= distance(y[2][2], y[3][2]);
 
     falling_q[0] <= distance(y[1][1], y[2][2]);
     falling_q[1] <= distance(y[0][1], y[1][2]);
@@ -68,6 +66,17 @@ module slice_gradient #(
     rising_q[2] <= distance(y[1][1], y[2][0]);
     rising_q[3] <= distance(y[1][3], y[2][2]);
     rising_q[4] <= distance(y[2][2], y[3][1]);
+  end
+
+  // Rows 2 and 3 are the same tap row at three taps, and their distances are zero.
+  if (gradient_row(3) == gradient_row(2)) begin : g_lower_same
+    assign vertical_q[2] = '0;
+    assign vertical_q[5] = '0;
+  end else begin : g_lower_apart
+    always_ff @(posedge clk) begin
+      vertical_q[2] <= distance(y[2][1], y[3][1]);
+      vertical_q[5] <= distance(y[2][2], y[3][2]);
+    end
   end
 
   // SUMS

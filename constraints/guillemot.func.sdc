@@ -56,16 +56,18 @@ set_output_delay {*}$register -max 5000 [get_ports {apb_prdata* apb_pready apb_p
 set_output_delay {*}$register -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # SCAN PORTS
-# Bits 0 to 34 carry pixel chains and bit 35 the register chain.
+# Bits 0 to 34 carry pixel chains and bit 35 the register chain. In this mode the pixel chains' ports carry
+# nothing that the chip samples, but they stay timed. They get 200 ps, not the stream's 400, because a chain from
+# a north slice crosses the block to the south pins without a register at the top.
 set pixel_scan_in {}
 set pixel_scan_out {}
 for {set bit 0} {$bit < 35} {incr bit} {
   lappend pixel_scan_in [get_ports "scan_in\[$bit\]"]
   lappend pixel_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$pixel -max 400 $pixel_scan_in
+set_input_delay {*}$pixel -max 200 $pixel_scan_in
 set_input_delay {*}$pixel -min 0 $pixel_scan_in
-set_output_delay {*}$pixel -max 400 $pixel_scan_out
+set_output_delay {*}$pixel -max 200 $pixel_scan_out
 set_output_delay {*}$pixel -min 0 $pixel_scan_out
 set_input_delay {*}$register -max 5000 [get_ports {scan_in[35]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[35]}]

@@ -83,6 +83,10 @@ Port budgets
      - func
      - 0, 5 ns
      - 0, 5 ns
+   * - `scan_in`, `scan_out`
+     - func
+     - 0, 200 ps
+     - 0, 200 ps
    * - every port
      - shift
      - 0, 4 ns

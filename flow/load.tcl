@@ -44,6 +44,16 @@ proc read_constraints {} {
   foreach clock [dict keys $scan_chains] {
     set_input_delay 0 {*}[at_mean_arrival $clock] -add_delay [get_ports {scan_en test_mode}]
   }
+
+  # The asynchronous resets get the hold check that shift mode gives them, where the synchronizers pass them
+  # through, so that hold repair also pads the paths into the synchronizers' own set pins.
+  global async_resets
+  if {[dict size $async_resets] > 0} {
+    unset_path_exceptions -hold -from [get_ports [dict keys $async_resets]]
+    dict for {port clock} $async_resets {
+      set_input_delay 0 -min {*}[at_mean_arrival $clock] [get_ports $port]
+    }
+  }
 }
 
 # Port delays count from the mean clock arrival once the tree is built, which the SDC reads from this flag.

@@ -35,6 +35,7 @@ set grid_pin_layer M6
 
 # PLACEMENT
 set place_density 0.62
+set async_resets {}
 set scan_chains {clk_pix {0 1 2 3}}  ;# clock domain and its scan_in, scan_out bits
 
 # CLOCK TREE
@@ -46,7 +47,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set cluster_size 20
 set cluster_diameter 30             ;# um
 set setup_margin 0                  ;# ps
-set hold_margin 5                   ;# ps, flat timing reads the slice's hold 4 to 6 ps worse
+set hold_margin 12                  ;# ps, flat timing reads the slice's hold 4 to 6 ps worse
 
 # ROUTING
 set route_top_layer M6

@@ -37,12 +37,14 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch 0.384
 set pin_depth 0.216
+set source_width 30.0               ;# um of spine west of the first slice edge for the source logic
 
 # POWER GRID
 set grid_pin_layer M9
 
 # PLACEMENT
 set place_density 0.55
+set async_resets {rst_pix_n clk_pix rst_apb_n clk_apb}
 set scan_chains {clk_pix {32 33 34} clk_apb {35}}
 
 # CLOCK TREE
@@ -56,8 +58,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set cluster_size 20
 set cluster_diameter 30             ;# um
+set leaf_span 40                    ;# um, widest leaf net after the builder
 set setup_margin 0                  ;# ps
-set hold_margin 5                   ;# ps
+set hold_margin 15                  ;# ps, sign-off read the source inputs 15 ps worse at FF than the flow
 
 # ROUTING
 set route_top_layer M7

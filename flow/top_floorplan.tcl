@@ -60,6 +60,23 @@ foreach inst $slices {
   $inst setPlacementStatus FIRM
 }
 
+# SOURCE REGION
+# The source logic is held to the west end of the spine beside its pins. The stream's 400 ps input delay leaves
+# too little of the period to cross the block ahead of its first register, and the placer left it mid-spine.
+set source_region [odb::dbRegion_create $block source]
+$source_region setRegionType INCLUSIVE
+odb::dbBox_create $source_region [expr {round($core_margin * $dbu)}] [expr {round(($south_y + $slice_height + $macro_halo) * $dbu)}] \
+  [expr {round(($side + $source_width) * $dbu)}] [expr {round(($north_y - $macro_halo) * $dbu)}]
+set source_group [odb::dbGroup_create $source_region source]
+set source_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_source.* [$inst getName]]} {
+    $source_group addInst $inst
+    incr source_cells
+  }
+}
+utl::report "Source region holds $source_cells cells"
+
 # KEEPOUTS
 tapcell -distance 25 -tapcell_master ${tap_cell}_L -endcap_master ${tap_cell}_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

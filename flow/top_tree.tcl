@@ -170,6 +170,61 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $cl
   -repair_clock_nets
 unset_dont_touch $held_nets
 
+# WIDE LEAVES
+# The builder put registers spread along the spine on one leaf, up to 96 um wide behind the configuration copy's
+# gate, and that wire broke the 60 ps clock-pin slew at typical. A leaf wider than leaf_span is cut along x into
+# parts of equal count, each with a buffer of the leaf's size at its centre, fed from the leaf buffer's input.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [microns $x] [microns $y] $iterm]
+  }
+  if {[llength $sinks] < 2} continue
+  set sinks [lsort -real -index 0 $sinks]
+  set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  if {$span <= $leaf_span} continue
+
+  set parts [expr {int(ceil($span / $leaf_span))}]
+  set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  set feed [[$leaf findITerm A] getNet]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$part == 0} {
+      $leaf setLocation [to_dbu $x] [to_dbu $y]
+      continue
+    }
+    set part_net [clock_buffer split_$split_count [[$leaf getMaster] getName] $x $y $feed]
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    incr split_count
+  }
+  utl::report [format "Leaf %s: %d sinks over %.1f um cut into %d" [$net getName] [llength $sinks] $span $parts]
+}
+
 # BRANCH DELAYS
 # The top registers must be clocked together with the slices' registers. Each branch therefore gets delay buffers
 # at its root, one a round, while its registers' mean arrival at SS is short of the slice clock pins' mean

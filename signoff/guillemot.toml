@@ -31,16 +31,17 @@ lef = "$slice_views/guillemot_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "$slice_views/guillemot_slice_slow.lib", typical = "$slice_views/guillemot_slice_typical.lib", fast = "$slice_views/guillemot_slice_fast.lib" }
 
-# Scan ports in function mode, where they carry no data
+# Scan ports in function mode, where they carry no data. The pixel chains cross the block between a slice and the
+# south pins with no register at the top.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.200]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

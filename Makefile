@@ -1,7 +1,8 @@
 BUILD_DIR ?= build
 RTL_DIR ?= rtl
 THREADS ?= 8
-export BUILD_DIR RTL_DIR THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR RTL_DIR THREADS FLOW_HOME
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -16,12 +17,26 @@ ci-flow: slice-global-place
 # The slice goes to GDS and views first, since the top is built on them.
 layout: slice-gds slice-views top-gds
 
+# SOURCE STAMPS
+# A stage depends on a stamp of each source file that changes only with the file's content, so a fresh checkout
+# of unchanged sources rebuilds nothing.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamps = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SLICE
 SLICE = $(BUILD_DIR)/slice
 SLICE_RTL = $(wildcard $(RTL_DIR)/guillemot_slice.sv $(RTL_DIR)/slice_*.sv $(RTL_DIR)/sram_*.sv \
 	$(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv)
-SLICE_DEPS = flow/kit.tcl flow/load.tcl flow/slice.cfg.tcl \
-	constraints/guillemot_slice.func.sdc constraints/guillemot_slice.shift.sdc
+SLICE_DEPS = $(call stamps,flow/kit.tcl flow/load.tcl flow/slice.cfg.tcl \
+	constraints/guillemot_slice.func.sdc constraints/guillemot_slice.shift.sdc)
 SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(SLICE)/guillemot_slice_typical.lib \
 	$(SLICE)/guillemot_slice_fast.lib
 
@@ -42,47 +57,47 @@ slice-views: $(SLICE_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
 slice-image: $(SLICE)/place.png $(SLICE)/final.png
 
-$(SLICE)/synth.v: flow/synth.tcl flow/kit.tcl flow/slice.cfg.tcl $(SLICE_RTL)
+$(SLICE)/synth.v: $(call stamps,flow/synth.tcl flow/kit.tcl flow/slice.cfg.tcl $(SLICE_RTL))
 	mkdir -p $(SLICE)
 	LEVEL=slice $(YOSYS) -q -l $(SLICE)/synth.log -c flow/synth.tcl
 
-$(SLICE)/floorplan.odb: $(SLICE)/synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_DEPS)
+$(SLICE)/floorplan.odb: $(SLICE)/synth.v $(SLICE_DEPS) $(call stamps,flow/slice_floorplan.tcl flow/scan_swap.tcl)
 	rm -f $(SLICE)/reports/summary.txt
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/floorplan.log flow/slice_floorplan.tcl
 
-$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb flow/slice_pdn.tcl $(SLICE_DEPS)
+$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb $(SLICE_DEPS) $(call stamps,flow/slice_pdn.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/pdn.log flow/slice_pdn.tcl
 
-$(SLICE)/global_place.odb: $(SLICE)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SLICE_DEPS)
+$(SLICE)/global_place.odb: $(SLICE)/pdn.odb $(SLICE_DEPS) $(call stamps,flow/global_place.tcl flow/scan_stitch.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/global_place.log flow/global_place.tcl
 
-$(SLICE)/place.odb: $(SLICE)/global_place.odb flow/place.tcl $(SLICE_DEPS)
+$(SLICE)/place.odb: $(SLICE)/global_place.odb $(SLICE_DEPS) $(call stamps,flow/place.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/place.log flow/place.tcl
 
-$(SLICE)/cts.odb: $(SLICE)/place.odb flow/cts.tcl flow/slice_tree.tcl $(SLICE_DEPS)
+$(SLICE)/cts.odb: $(SLICE)/place.odb $(SLICE_DEPS) $(call stamps,flow/cts.tcl flow/slice_tree.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/cts.log flow/cts.tcl
 
-$(SLICE)/route.odb: $(SLICE)/cts.odb flow/route.tcl $(SLICE_DEPS)
+$(SLICE)/route.odb: $(SLICE)/cts.odb $(SLICE_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/route.log flow/route.tcl
 
-$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl $(SLICE_DEPS)
+$(SLICE)/eco.odb: $(SLICE)/route.odb $(SLICE_DEPS) $(call stamps,flow/eco.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/eco.log flow/eco.tcl
 
-$(SLICE)/final.odb: $(SLICE)/eco.odb flow/fill.tcl $(SLICE_DEPS)
+$(SLICE)/final.odb: $(SLICE)/eco.odb $(SLICE_DEPS) $(call stamps,flow/fill.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/fill.log flow/fill.tcl
 
-$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.tcl flow/stream.py
+$(SLICE)/final.gds: $(SLICE)/final.odb $(call stamps,flow/gds.tcl flow/stream.py)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/gds.log flow/gds.tcl
 
-$(SLICE_VIEWS) &: $(SLICE)/final.odb flow/abstract.tcl $(SLICE_DEPS)
+$(SLICE_VIEWS) &: $(SLICE)/final.odb $(SLICE_DEPS) $(call stamps,flow/abstract.tcl)
 	LEVEL=slice CORNER=slow $(OPENROAD_RUN) -log $(SLICE)/abstract_slow.log flow/abstract.tcl
 	LEVEL=slice CORNER=typical $(OPENROAD_RUN) -log $(SLICE)/abstract_typical.log flow/abstract.tcl
 	LEVEL=slice CORNER=fast $(OPENROAD_RUN) -log $(SLICE)/abstract_fast.log flow/abstract.tcl
 
-$(SLICE)/place.png: $(SLICE)/place.odb flow/image.tcl
+$(SLICE)/place.png: $(SLICE)/place.odb $(call stamps,flow/image.tcl)
 	LEVEL=slice STAGE=place $(IMAGE_RUN) flow/image.tcl
 
-$(SLICE)/final.png: $(SLICE)/final.odb flow/image.tcl
+$(SLICE)/final.png: $(SLICE)/final.odb $(call stamps,flow/image.tcl)
 	LEVEL=slice STAGE=final $(IMAGE_RUN) flow/image.tcl
 
 clean-slice:
@@ -91,8 +106,8 @@ clean-slice:
 # TOP
 TOP = $(BUILD_DIR)/top
 TOP_RTL = $(wildcard $(RTL_DIR)/*.sv)
-TOP_DEPS = flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
-	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc $(SLICE_VIEWS)
+TOP_DEPS = $(call stamps,flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
+	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc) $(SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-eco top-final top-gds \
 	top-image
@@ -109,42 +124,42 @@ top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-image: $(TOP)/place.png $(TOP)/final.png
 
-$(TOP)/synth.v: flow/synth.tcl flow/kit.tcl flow/top.cfg.tcl $(TOP_RTL)
+$(TOP)/synth.v: $(call stamps,flow/synth.tcl flow/kit.tcl flow/top.cfg.tcl $(TOP_RTL))
 	mkdir -p $(TOP)
 	LEVEL=top $(YOSYS) -q -l $(TOP)/synth.log -c flow/synth.tcl
 
-$(TOP)/floorplan.odb: $(TOP)/synth.v flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_DEPS)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_DEPS) $(call stamps,flow/top_floorplan.tcl flow/scan_swap.tcl)
 	rm -f $(TOP)/reports/summary.txt
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/floorplan.log flow/top_floorplan.tcl
 
-$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/top_pdn.tcl $(TOP_DEPS)
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP_DEPS) $(call stamps,flow/top_pdn.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/pdn.log flow/top_pdn.tcl
 
-$(TOP)/global_place.odb: $(TOP)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(TOP_DEPS)
+$(TOP)/global_place.odb: $(TOP)/pdn.odb $(TOP_DEPS) $(call stamps,flow/global_place.tcl flow/scan_stitch.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/global_place.log flow/global_place.tcl
 
-$(TOP)/place.odb: $(TOP)/global_place.odb flow/place.tcl $(TOP_DEPS)
+$(TOP)/place.odb: $(TOP)/global_place.odb $(TOP_DEPS) $(call stamps,flow/place.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/place.log flow/place.tcl
 
-$(TOP)/cts.odb: $(TOP)/place.odb flow/cts.tcl flow/top_tree.tcl $(TOP_DEPS)
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_DEPS) $(call stamps,flow/cts.tcl flow/top_tree.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/cts.log flow/cts.tcl
 
-$(TOP)/route.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_DEPS)
+$(TOP)/route.odb: $(TOP)/cts.odb $(TOP_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/route.log flow/route.tcl
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl $(TOP_DEPS)
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/fill.tcl $(TOP_DEPS)
+$(TOP)/final.odb: $(TOP)/eco.odb $(TOP_DEPS) $(call stamps,flow/fill.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/fill.log flow/fill.tcl
 
-$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/gds.tcl flow/stream.py
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(call stamps,flow/gds.tcl flow/stream.py)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/gds.log flow/gds.tcl
 
-$(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
+$(TOP)/place.png: $(TOP)/place.odb $(call stamps,flow/image.tcl)
 	LEVEL=top STAGE=place $(IMAGE_RUN) flow/image.tcl
 
-$(TOP)/final.png: $(TOP)/final.odb flow/image.tcl
+$(TOP)/final.png: $(TOP)/final.odb $(call stamps,flow/image.tcl)
 	LEVEL=top STAGE=final $(IMAGE_RUN) flow/image.tcl
 
 clean-top:

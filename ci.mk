@@ -7,7 +7,7 @@ CI_DIR = $(BUILD_DIR)/ci
 ci: ci-function ci-slice-function ci-flow ci-checks ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/guillemot.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/guillemot
+	$(SIGNOFF) run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/guillemot
 
 ci-slice-function:
 	$(SIGNOFF) run signoff/guillemot_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_slice

@@ -3,6 +3,7 @@ set mode $::env(MODE)
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 595.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 100.0}]
+set slice_skew_limit [expr {[info exists ::env(SLICE_SKEW_LIMIT)] ? $::env(SLICE_SKEW_LIMIT) : 30.0}]
 set failures 0
 
 proc report_item {passed item text} {
@@ -149,6 +150,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   set late ""
   set sinks 0
   set missing 0
+  set slice_early [dict create]
+  set slice_late [dict create]
   foreach pin [all_registers -clock_pins -clock $clock] {
     set pin_early [rise_arrival $pin $clock min]
     set pin_late [rise_arrival $pin $clock max]
@@ -157,6 +160,15 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
       continue
     }
     incr sinks
+    set slice [lindex [split [get_full_name $pin] /] 0]
+    if {$slice in $slices} {
+      if {![dict exists $slice_early $slice] || $pin_early < [dict get $slice_early $slice]} {
+        dict set slice_early $slice $pin_early
+      }
+      if {![dict exists $slice_late $slice] || $pin_late > [dict get $slice_late $slice]} {
+        dict set slice_late $slice $pin_late
+      }
+    }
     set pin_early [expr {$pin_early - $port_early}]
     set pin_late [expr {$pin_late - $port_late}]
     if {$early eq "" || $pin_early < $early} {
@@ -179,6 +191,21 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     [format "max %.1f ps at %s, min %.1f ps at %s, %d pins%s, at most %.0f ps" \
       $insertion $late_pin [sta::time_sta_ui $early] $early_pin $sinks $note $insertion_limit]
   report_item [expr {$skew <= $skew_limit}] "skew $clock" [format "%.1f ps, at most %.0f ps" $skew $skew_limit]
+
+  # Skew inside a slice counts from the driver of its clock pin, whose own early and late spread is common to
+  # every sink of the slice.
+  foreach slice $slices {
+    if {![dict exists $slice_early $slice]} continue
+    set net [get_nets -of_objects [get_pins $slice/$clock]]
+    set pin [get_pins -of_objects $net -leaf -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      error "flat_timing: the $clock pin of $slice has [llength $pin] drivers"
+    }
+    set pin_spread [expr {[rise_arrival $pin $clock max] - [rise_arrival $pin $clock min]}]
+    set inner [sta::time_sta_ui [expr {[dict get $slice_late $slice] - [dict get $slice_early $slice] - $pin_spread}]]
+    report_item [expr {$inner <= $slice_skew_limit}] "skew $clock in slice" \
+      [format "%s: %.1f ps, at most %.0f ps" $slice $inner $slice_skew_limit]
+  }
 }
 
 if {$failures} {

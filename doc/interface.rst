@@ -173,8 +173,10 @@ The panel interface asks for each output line with a one-cycle pulse on `pix_lin
 `pix_frame_req` is high in the same cycle. `pix_frame_req` without `pix_line_req` is ignored.
 
 A line is a burst of exactly 3840 words with `pix_valid` high in every cycle, `pix_eol` high on the last word and
-`pix_sof` high on the first word of line 0. `pix_sof` and `pix_eol` are low whenever `pix_valid` is low. Output line y of a frame holds, in word j (0 to 3839), the subpixel of
-panel column 960k + j/4 (integer division) for slice k, channel j mod 4 (0 red, 1 green, 2 blue, 3 white).
+`pix_sof` high on the first word of line 0. `pix_sof` and `pix_eol` are low whenever `pix_valid` is low. From the first
+rising edge of `clk_pix` after `rst_pix_n` rises, `pix_data` is 0 in every cycle in which `pix_valid` is low. Output
+line y of a frame holds, in word j (0 to 3839), the subpixel of panel column 960k + j/4 (integer division) for slice k,
+channel j mod 4 (0 red, 1 green, 2 blue, 3 white).
 
 Timing of bursts:
 

@@ -45,6 +45,7 @@ package guillemot_bench_pkg;
     bit             pix_seen_reset = 0;
     real            pix_fall_time = -1.0e9;
     bit             pix_fall_clean = 0;       // the last reset fell between two rising edges
+    bit             pix_released = 0;         // rst_pix_n high at the last rising edge, after a reset
     longint         arm_edge = 0;
     longint         judge_ready_edge = 0;
 
@@ -145,6 +146,10 @@ package guillemot_bench_pkg;
 
       if (quiet && s_src_ready !== 1'b0) fail($sformatf("src_ready high at pixel edge %0d, inside or 8 cycles after the pixel reset", pixel_edge));
       if (quiet && s_pix_valid !== 1'b0) fail($sformatf("pix_valid high at cycle %0d during the pixel reset", pixel_edge - 1));
+
+      // pix_data is judged from the first rising edge after the reset, so this stands ahead of the blocked return.
+      if (pix_released) panel.idle_data(pixel_edge - 1, s_pix_valid, s_pix_data);
+      pix_released = rst_now && pix_seen_reset;
 
       if (blocked) begin
         if (s_src_valid && s_src_ready) source_taken = 1;
@@ -932,6 +937,23 @@ package guillemot_bench_pkg;
       send_frame(IMAGE_MIXED, seed + 2, cfg);
       send_frame(IMAGE_MIXED, seed + 3, cfg);
       run_frame(4, 3900);
+      wait_quiet();
+      stop_scaler();
+
+      // Each slice starts 8 columns left of its stored range and ends past it, with the range cut to an odd width.
+      // The first words of a line then repeat column 0 in all four taps and the last words repeat the last column,
+      // which an odd width leaves alone in its bank word.
+      step("windows beyond the stored range");
+      cfg = model_setup::mode(1920, 2, 4);
+      for (int k = 0; k < SLICES; k++) begin
+        cfg.slice_hstart[k] -= 8 * 65536;
+        cfg.slice_width[k] -= 25;
+      end
+      write_config(cfg);
+      enable_scaler();
+      send_frame(IMAGE_MIXED, seed + 4, cfg);
+      send_frame(IMAGE_MIXED, seed + 5, cfg);
+      run_frame(2, 3900);
       wait_quiet();
       stop_scaler();
     endtask

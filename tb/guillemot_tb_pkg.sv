@@ -676,6 +676,10 @@ package guillemot_tb_pkg;
       end
     endfunction
 
+    function void idle_data(longint cycle, logic valid, logic [79:0] data);
+      if (valid === 1'b0 && data !== '0) fail($sformatf("pix_data %h without pix_valid at cycle %0d", data, cycle));
+    endfunction
+
     function void start_window(request_t head, output longint low, output longint high, output bit ready);
       int     newest;
       longint base;

@@ -162,8 +162,30 @@ $(TOP)/place.png: $(TOP)/place.odb $(call stamps,flow/image.tcl)
 $(TOP)/final.png: $(TOP)/final.odb $(call stamps,flow/image.tcl)
 	LEVEL=top STAGE=final $(IMAGE_RUN) flow/image.tcl
 
+TOP_VIEWS = $(TOP)/guillemot.lef $(TOP)/guillemot_slow.lib $(TOP)/guillemot_typical.lib $(TOP)/guillemot_fast.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_DEPS) $(call stamps,flow/abstract.tcl)
+	LEVEL=top CORNER=slow $(OPENROAD_RUN) -log $(TOP)/abstract_slow.log flow/abstract.tcl
+	LEVEL=top CORNER=typical $(OPENROAD_RUN) -log $(TOP)/abstract_typical.log flow/abstract.tcl
+	LEVEL=top CORNER=fast $(OPENROAD_RUN) -log $(TOP)/abstract_fast.log flow/abstract.tcl
+
 clean-top:
 	rm -rf $(TOP)
+
+# HAND-OFF
+# The flat netlist holds both levels in one module, for chip-level simulation and timing.
+FLAT = $(BUILD_DIR)/flat
+
+.PHONY: handoff flat-netlist
+handoff: layout top-views flat-netlist
+flat-netlist: $(FLAT)/guillemot.v
+
+$(FLAT)/guillemot.v: $(SLICE)/final.odb $(TOP)/final.odb $(call stamps,flow/flatten.tcl)
+	mkdir -p $(FLAT)
+	$(YOSYS) -q -l $(FLAT)/flatten.log -c flow/flatten.tcl
 
 include ci.mk
 include scripts/checks.mk

@@ -32,9 +32,9 @@ signoff: layout
 	exit $$status
 
 # Layout pictures for runs/, scaled down from the flow's own pictures
-images:
+images: slice-image top-image
 	mkdir -p runs/images
 	convert $(BUILD_DIR)/slice/place.png -resize 600x600 -colors 64 runs/images/slice_place.png
 	convert $(BUILD_DIR)/slice/final.png -resize 600x600 -colors 64 runs/images/slice_final.png
 	convert $(BUILD_DIR)/top/place.png -resize 900x450 -colors 64 runs/images/top_place.png
-	convert $(BUILD_DIR)/top/route.png -resize 900x450 -colors 64 runs/images/top_route.png
+	convert $(BUILD_DIR)/top/final.png -resize 900x450 -colors 64 runs/images/top_final.png

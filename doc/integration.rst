@@ -29,19 +29,20 @@ Views
      - `build/top/final.v` (the top with slices as instances) and the flat netlist `build/flat/guillemot.v`
      - `build/slice/final.v`
    * - parasitics
-     - `build/top/final_{slow,fast}.spef`
-     - `build/slice/final_{slow,fast}.spef`
+     - `build/top/final.spef`
+     - `build/slice/final.spef`
    * - constraints
      - `constraints/guillemot.func.sdc`, `constraints/guillemot.shift.sdc`
      - `constraints/guillemot_slice.func.sdc`, `constraints/guillemot_slice.shift.sdc`
 
 Each timing model is written in an OpenROAD session of its own corner, from constraints without a driving cell, so
-that the fast view carries the fast clock-to-output.
+that the fast view carries the fast clock-to-output. The kit has one set of extraction rules, so one SPEF serves the
+slow and the fast corner. `make handoff` builds all of these.
 
 Outline and pins
 ----------------
 
-The block is a 576.72 x 288.36 um rectangle, wide. Signal pins sit on M4 and M5 on three edges:
+The block is a 589.68 x 294.84 um rectangle, wide. Signal pins sit on M4 and M5 on three edges:
 
 - west, at the spine: `src_valid`, `src_ready`, `src_data`, `src_sof`, `src_eol`
 - east, at the spine: `pix_line_req`, `pix_frame_req`, `pix_valid`, `pix_data`, `pix_sof`, `pix_eol`

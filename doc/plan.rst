@@ -330,6 +330,36 @@ Both resets are asynchronous at the pins and enter a two-flop synchronizer in th
 asynchronously. All other logic resets synchronously, because ASAP7 scan flops have no asynchronous reset. The slices
 receive the pixel reset as a registered signal. In `test_mode` each synchronizer output follows its pin.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is sized from the synthesized netlist at 53% starting utilization (cells and macros over the core) and
+kept square, which gives 130.9 x 131.8 um inside a 1.08 um margin. Each of the west and east columns holds a
+coefficient copy in its south corner and a line bank at the north edge, and the other banks stand along the north edge
+between them. Every macro faces its pins to the middle, and the gaps between the northern banks are as wide as the
+number of pin edges that face them. A 2.16 um strip along every SRAM pin edge is kept free of logic by the global
+placer, so that the hold buffers of the SRAM inputs are legalized next to the pins. Every port sits on the spine edge
+on M5, with the clock pin at the middle. The slice routes M1 to M6 and has its power straps and pins on M6.
+
+Top
+~~~
+
+The slices stand in two rows of four, the north row R0 and the south row MX, so that all ports face the spine between
+the rows. With 133.06 um slices and 11.66 um channels, four columns take 567.2 um. The outline is twice as wide as high,
+so every micron added to the side margins adds half a micron of height, all of it to the spine. The spine carries the
+scatter and gather pipelines, the configuration and coefficient buses to all eight slices, and the register file, and
+its centre is the busiest part of the block. At 4.75 um side margins the spine was 14.0 um high, and global routing
+overflowed there. We therefore use 11.23 um side margins, which give a 589.68 x 294.84 um outline and a 20.5 um spine.
+
+The source logic is held by a placement region to the west end of the spine, next to its pins, because the 400 ps input
+delay of the stream leaves too little of the period to cross the block ahead of the first register. The panel word
+leaves from the gather's last register at the east end. The south edge carries the clock pin at its middle, with the
+APB port to its west and the resets and test ports to its east. The top routes M1 to M7, crosses the slices on M7 only,
+and carries its power on M7 straps to the slices' M6 pins and an M8 and M9 mesh.
+
 Scan
 ----
 

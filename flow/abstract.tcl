@@ -6,7 +6,7 @@ source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
 # One corner a session, because a view written with several corners loaded takes the slow clock-to-output.
-foreach lib [concat [cell_libs $corner $vts] $macro_libs] {
+foreach lib [concat [cell_libs $corner $vts] $macro_libs [dict get $block_libs $corner]] {
   read_liberty $lib
 }
 read_db $out_dir/$abstract_source.odb

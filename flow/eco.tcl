@@ -1,5 +1,6 @@
 set checkpoint route
 source flow/load.tcl
+set eco_slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
 # sizing only, because rebuffering on the routes of an incremental start stops on route trees that miss pins
 # (RSZ-0074) or crashes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

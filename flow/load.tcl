@@ -45,6 +45,20 @@ proc read_constraints {} {
     set_input_delay 0 {*}[at_mean_arrival $clock] -add_delay [get_ports {scan_en test_mode}]
   }
 
+  # At the top both controls also reach the APB registers through the clock crossing's one-period bound, which
+  # sign-off never sees, because it holds them constant in every mode. The flow keeps only their hold paths there.
+  global scan_controls_hold_only
+  if {[info exists scan_controls_hold_only] && $scan_controls_hold_only} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+  }
+
+  # One reference register serves both corners here, and at FF it lay 15 ps after the fast corner's own mean,
+  # which sign-off counts from. Hold at the listed inputs is therefore asked for that much early.
+  global early_hold_ports early_hold
+  if {[llength $early_hold_ports] > 0} {
+    set_input_delay -min -$early_hold {*}[at_mean_arrival clk_pix] [get_ports $early_hold_ports]
+  }
+
   # The asynchronous resets get the hold check that shift mode gives them, where the synchronizers pass them
   # through, so that hold repair also pads the paths into the synchronizers' own set pins.
   global async_resets

@@ -36,6 +36,7 @@ set grid_pin_layer M6
 # PLACEMENT
 set place_density 0.62
 set async_resets {}
+set early_hold_ports {}
 set scan_chains {clk_pix {0 1 2 3}}  ;# clock domain and its scan_in, scan_out bits
 
 # CLOCK TREE

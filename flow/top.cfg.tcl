@@ -28,7 +28,7 @@ set synth_delay_target 750          ;# ps, ABC's goal below the 889 ps period
 
 # FLOORPLAN
 set slice_channel 11.664            ;# um between slice columns, at most 12
-set side_margin 4.32                ;# um, least room west and east of the slices
+set side_margin 11.232               ;# um, least room west and east of the slices; it sets the die height and so the spine
 set north_margin 2.16
 set south_margin 4.32
 set core_margin 1.08
@@ -46,6 +46,7 @@ set grid_pin_layer M9
 set place_density 0.55
 set async_resets {rst_pix_n clk_pix rst_apb_n clk_apb}
 set scan_chains {clk_pix {32 33 34} clk_apb {35}}
+set scan_controls_hold_only 1
 
 # CLOCK TREE
 set clock_port clk_pix
@@ -60,7 +61,13 @@ set cluster_size 20
 set cluster_diameter 30             ;# um
 set leaf_span 40                    ;# um, widest leaf net after the builder
 set setup_margin 0                  ;# ps
-set hold_margin 15                  ;# ps, sign-off read the source inputs 15 ps worse at FF than the flow
+set hold_margin 5                   ;# ps
+set slew_margin 20                  ;# percent, for the routed nets between the south pins and the spine
+set early_hold_ports {src_valid src_data* src_sof src_eol pix_line_req pix_frame_req}
+set early_hold 15                   ;# ps, see read_constraints
 
 # ROUTING
 set route_top_layer M7
+
+# VIEWS
+set abstract_source final

@@ -172,8 +172,9 @@ unset_dont_touch $held_nets
 
 # WIDE LEAVES
 # The builder put registers spread along the spine on one leaf, up to 96 um wide behind the configuration copy's
-# gate, and that wire broke the 60 ps clock-pin slew at typical. A leaf wider than leaf_span is cut along x into
-# parts of equal count, each with a buffer of the leaf's size at its centre, fed from the leaf buffer's input.
+# gate, and that wire broke the 60 ps clock-pin slew at typical. A leaf wider or taller than leaf_span is cut along
+# that axis into parts of equal count, each with a buffer of the leaf's size at its centre, fed from the leaf
+# buffer's input.
 set split_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -192,9 +193,17 @@ foreach net [$block getNets] {
     lappend sinks [list [microns $x] [microns $y] $iterm]
   }
   if {[llength $sinks] < 2} continue
-  set sinks [lsort -real -index 0 $sinks]
-  set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  set span 0.0
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $sinks]
+    set axis_span [expr {[lindex $sorted end $axis] - [lindex $sorted 0 $axis]}]
+    if {$axis_span > $span} {
+      set span $axis_span
+      set ordered $sorted
+    }
+  }
   if {$span <= $leaf_span} continue
+  set sinks $ordered
 
   set parts [expr {int(ceil($span / $leaf_span))}]
   set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
@@ -226,9 +235,9 @@ foreach net [$block getNets] {
 }
 
 # BRANCH DELAYS
-# The top registers must be clocked together with the slices' registers. Each branch therefore gets delay buffers
-# at its root, one a round, while its registers' mean arrival at SS is short of the slice clock pins' mean
-# arrival plus the slice's own pin-to-register latency, which its timing view gives.
+# The top registers must be clocked together with the slices' registers, which sit the slice's own
+# pin-to-register latency (from its timing view) after the slice clock pins. All delays are judged at SS on legal
+# positions, one buffer a round, and only ever added, so the latest arrival in each part sets the target.
 set handle [open [lindex [dict get $block_libs slow] 0]]
 set text [read $handle]
 close $handle
@@ -256,6 +265,34 @@ proc clocked_pins {net} {
   return $pins
 }
 
+# Buffers below net whose own output drives register clock pins, each with those pins.
+proc leaves {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set below [leaves [$output getNet]]
+    set pins {}
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load_inst [$load getInst]
+      if {[$load_inst findITerm Y] eq "NULL" && [$load_inst findITerm GCLK] eq "NULL"} {
+        lappend pins "[$load_inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+    if {[llength $pins] > 0 && [string match BUF* [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] $pins
+    }
+    set found [dict merge $found $below]
+  }
+  return $found
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -264,47 +301,100 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Put a delay buffer ahead of the A pin of inst, and return its name.
+proc delay_ahead {inst name} {
+  global block delay_buffer
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  $iterm disconnect
+  lassign [$inst getLocation] x y
+  set output [clock_buffer $name $delay_buffer [microns $x] [microns $y] $net]
+  $iterm connect $output
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# TAPS
+# Each tap is delayed until its slices' clock pins arrive with the latest tap's.
+set tap_delays [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend arrivals [mean_arrival [list u_slice_[expr {2 * $column}]/$clock_port u_slice_[expr {2 * $column + 1}]/$clock_port]]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  for {set column 0} {$column < 4} {incr column} {
+    if {$latest - [lindex $arrivals $column] < $delay_step / 2} continue
+    dict incr tap_delays $column
+    delay_ahead [$block findInst clkbuf_tap_$column] tap_${column}_delay_[dict get $tap_delays $column]
+    incr added
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
 set slice_clock_pins {}
 dict for {name iterm} $slice_pins {
   lappend slice_clock_pins $name/[[$iterm getMTerm] getName]
+}
+foreach name [lsort [dict keys $slice_pins]] {
+  utl::report [format "%s clock pin at %.1f ps" $name [mean_arrival [list $name/$clock_port]]]
 }
 set target [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
 utl::report [format "Slice clock pins at %.1f ps, slice latency %.1f ps, register target %.1f ps" \
   [mean_arrival $slice_clock_pins] $slice_latency $target]
 
+# BRANCH ROOTS
+# A branch root is delayed while its latest leaf is short of the target, so that no leaf is pushed past it.
 set groups {}
 dict for {group root} $group_roots {
   lassign $root source pin net
-  dict set groups $group [dict create source $source pin $pin sinks [clocked_pins $net] count 0]
+  dict set groups $group [dict create pin $pin net $net sinks [clocked_pins $net] count 0]
 }
 for {set round 0} {$round < 16} {incr round} {
   set added 0
   dict for {group data} $groups {
-    set arrival [mean_arrival [dict get $data sinks]]
-    if {$target - $arrival < $delay_step / 2} continue
+    set latest 0.0
+    dict for {leaf pins} [leaves [dict get $data net]] {
+      set latest [expr {max($latest, [mean_arrival $pins])}]
+    }
+    if {$target - $latest < $delay_step / 2} continue
 
     # The new buffer goes between the branch root and the buffer or gate that it drove.
     set count [dict get $data count]
-    lassign [split [dict get $data pin] /] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    $iterm disconnect
-    lassign [$inst getLocation] x y
-    set output [clock_buffer ${group}_delay_$count $delay_buffer [microns $x] [microns $y] $net]
-    $iterm connect $output
+    set inst [$block findInst [lindex [split [dict get $data pin] /] 0]]
+    delay_ahead $inst ${group}_delay_$count
     dict set groups $group count [expr {$count + 1}]
     incr added
   }
   if {$added == 0} break
-
-  # Legalizing moves the new buffers in the crowded spine, so each round is judged on legal positions.
   detailed_placement
   estimate_parasitics -placement
 }
+
+# LEAVES
+# Each leaf buffer below the branches is then delayed on its own while its registers arrive early.
+set leaf_delays [dict create]
+set leaf_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set added 0
+  dict for {group data} $groups {
+    dict for {leaf pins} [leaves [dict get $data net]] {
+      if {$target - [mean_arrival $pins] < $delay_step / 2} continue
+      dict incr leaf_delays $leaf
+      delay_ahead [$block findInst $leaf] leafdelay_$leaf_buffers
+      incr leaf_buffers
+      incr added
+    }
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::report "Leaf delays: $leaf_buffers buffers on [dict size $leaf_delays] leaves"
 # The trunk, hub, branch and tap buffers stay where they are from here on. Later legalizing around hold buffers
 # moved them and cost the H-tree its balance after routing.
 foreach inst [$block getInsts] {

@@ -117,7 +117,9 @@ foreach slice $slices {
 
 # INSERTION DELAY AND SKEW
 # Insertion counts from the block clock pin, after the port's driving cell, to every flop and SRAM clock pin.
-# Skew is the latest late arrival less the earliest early arrival, as report_clock_latency gives it.
+# Skew is taken over every pair of those pins as the one's late arrival less the other's early arrival, less the
+# early and late spread at the last pin that their clock paths share, so that derates count only below the common
+# point.
 proc rise_arrival {pin clock side} {
   set vertex [lindex [$pin vertices] 0]
   set found ""
@@ -134,6 +136,60 @@ proc rise_arrival {pin clock side} {
   return $found
 }
 
+# Worst pair skew over sinks, a dict of pin name to {late early path}, with path the pin names from the root.
+proc tree_skew {sinks clock} {
+  set children [dict create]
+  set depth [dict create]
+  dict for {name data} $sinks {
+    set path [lindex $data 2]
+    for {set index 1} {$index < [llength $path]} {incr index} {
+      set parent [lindex $path [expr {$index - 1}]]
+      set child [lindex $path $index]
+      dict set children $parent $child 1
+      dict set depth $child $index
+    }
+    dict set depth [lindex $path 0] 0
+  }
+
+  # Deepest first, each node gets its subtree's latest late and earliest early arrival.
+  set order [lsort -integer -decreasing -stride 2 -index 1 [dict get $depth]]
+  set late [dict create]
+  set early [dict create]
+  set worst ""
+  foreach {node level} $order {
+    if {[dict exists $sinks $node]} {
+      dict set late $node [lindex [dict get $sinks $node] 0]
+      dict set early $node [lindex [dict get $sinks $node] 1]
+      continue
+    }
+    set lates {}
+    set earlies {}
+    foreach child [dict keys [dict get $children $node]] {
+      lappend lates [list [dict get $late $child] $child]
+      lappend earlies [list [dict get $early $child] $child]
+    }
+    set lates [lsort -real -decreasing -index 0 $lates]
+    set earlies [lsort -real -increasing -index 0 $earlies]
+    dict set late $node [lindex $lates 0 0]
+    dict set early $node [lindex $earlies 0 0]
+    if {[llength $lates] < 2} continue
+
+    # The best pair takes its late and early ends from different children.
+    set pin [get_pins $node]
+    set spread [expr {[rise_arrival $pin $clock max] - [rise_arrival $pin $clock min]}]
+    if {[lindex $lates 0 1] ne [lindex $earlies 0 1]} {
+      set pair [expr {[lindex $lates 0 0] - [lindex $earlies 0 0]}]
+    } else {
+      set pair [expr {max([lindex $lates 0 0] - [lindex $earlies 1 0], [lindex $lates 1 0] - [lindex $earlies 0 0])}]
+    }
+    set skew [expr {$pair - $spread}]
+    if {$worst eq "" || $skew > [lindex $worst 0]} {
+      set worst [list $skew $node]
+    }
+  }
+  return $worst
+}
+
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   if {$clocks ne "propagated"} {
     report_item 0 "insertion $clock" "not measured, the clocks are ideal before the tree is built"
@@ -144,67 +200,57 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   if {$port eq "NULL"} {
     error "flat_timing: clock $clock has no block pin of its name"
   }
-  set port_early [rise_arrival $port $clock min]
   set port_late [rise_arrival $port $clock max]
-  set early ""
+  set port_early [rise_arrival $port $clock min]
   set late ""
-  set sinks 0
+  set early ""
   set missing 0
-  set slice_early [dict create]
-  set slice_late [dict create]
+  set sinks [dict create]
   foreach pin [all_registers -clock_pins -clock $clock] {
-    set pin_early [rise_arrival $pin $clock min]
     set pin_late [rise_arrival $pin $clock max]
+    set pin_early [rise_arrival $pin $clock min]
     if {$pin_early eq "" || $pin_late eq ""} {
       incr missing
       continue
     }
-    incr sinks
-    set slice [lindex [split [get_full_name $pin] /] 0]
-    if {$slice in $slices} {
-      if {![dict exists $slice_early $slice] || $pin_early < [dict get $slice_early $slice]} {
-        dict set slice_early $slice $pin_early
-      }
-      if {![dict exists $slice_late $slice] || $pin_late > [dict get $slice_late $slice]} {
-        dict set slice_late $slice $pin_late
-      }
+    set name [get_full_name $pin]
+    set path [lreverse [lmap step [[sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max] pins] {get_full_name $step}]]
+    if {[lindex $path 0] ne $clock} {
+      error "flat_timing: the clock path of $name starts at [lindex $path 0], not at $clock"
     }
-    set pin_early [expr {$pin_early - $port_early}]
-    set pin_late [expr {$pin_late - $port_late}]
-    if {$early eq "" || $pin_early < $early} {
-      set early $pin_early
-      set early_pin [get_full_name $pin]
+    dict set sinks $name [list $pin_late $pin_early $path]
+    if {$late eq "" || $pin_late - $port_late > $late} {
+      set late [expr {$pin_late - $port_late}]
+      set late_pin $name
     }
-    if {$late eq "" || $pin_late > $late} {
-      set late $pin_late
-      set late_pin [get_full_name $pin]
+    if {$early eq "" || $pin_early - $port_early < $early} {
+      set early [expr {$pin_early - $port_early}]
+      set early_pin $name
     }
   }
-  if {$sinks == 0} {
+  if {[dict size $sinks] == 0} {
     report_item 0 "insertion $clock" "no clock pin reached"
     continue
   }
   set note [expr {$missing ? ", $missing clock pins not reached" : ""}]
   set insertion [sta::time_sta_ui $late]
-  set skew [sta::time_sta_ui [expr {$late - $early}]]
   report_item [expr {$insertion <= $insertion_limit && ($missing == 0 || $mode ne "func")}] "insertion $clock" \
     [format "max %.1f ps at %s, min %.1f ps at %s, %d pins%s, at most %.0f ps" \
-      $insertion $late_pin [sta::time_sta_ui $early] $early_pin $sinks $note $insertion_limit]
-  report_item [expr {$skew <= $skew_limit}] "skew $clock" [format "%.1f ps, at most %.0f ps" $skew $skew_limit]
+      $insertion $late_pin [sta::time_sta_ui $early] $early_pin [dict size $sinks] $note $insertion_limit]
 
-  # Skew inside a slice counts from the driver of its clock pin, whose own early and late spread is common to
-  # every sink of the slice.
+  lassign [tree_skew $sinks $clock] worst node
+  set skew [sta::time_sta_ui $worst]
+  report_item [expr {$skew <= $skew_limit}] "skew $clock" \
+    [format "%.1f ps below %s, at most %.0f ps (%.1f ps without the common spread)" $skew $node $skew_limit \
+      [sta::time_sta_ui [expr {$late - $early}]]]
+
   foreach slice $slices {
-    if {![dict exists $slice_early $slice]} continue
-    set net [get_nets -of_objects [get_pins $slice/$clock]]
-    set pin [get_pins -of_objects $net -leaf -filter "direction == output"]
-    if {[llength $pin] != 1} {
-      error "flat_timing: the $clock pin of $slice has [llength $pin] drivers"
-    }
-    set pin_spread [expr {[rise_arrival $pin $clock max] - [rise_arrival $pin $clock min]}]
-    set inner [sta::time_sta_ui [expr {[dict get $slice_late $slice] - [dict get $slice_early $slice] - $pin_spread}]]
-    report_item [expr {$inner <= $slice_skew_limit}] "skew $clock in slice" \
-      [format "%s: %.1f ps, at most %.0f ps" $slice $inner $slice_skew_limit]
+    set inside [dict filter $sinks key $slice/*]
+    if {[dict size $inside] == 0} continue
+    lassign [tree_skew $inside $clock] worst node
+    set skew [sta::time_sta_ui $worst]
+    report_item [expr {$skew <= $slice_skew_limit}] "skew $clock in slice" \
+      [format "%s: %.1f ps below %s, at most %.0f ps" $slice $skew $node $slice_skew_limit]
   }
 }
 

@@ -1,0 +1,93 @@
+Top rebuild at RTL freeze
+=========================
+
+The top was rebuilt from synthesis on the slice of run 6 (Slice rebuild at RTL freeze), with the fixes that the first
+top sign-off asked for (First top route):
+
+- The source logic is held by a placement region to the west end of the spine. Placed, `src_valid` to
+  `u_source.fill_line` went from -57 ps (sign-off of the trial top) to +79 ps.
+- The flow gives the asynchronous resets the hold check of shift mode, so that repair pads the path into the
+  synchronizers' set pins. The shift-mode removal miss of -106 ps became +11.4 ps at FF in the flow.
+- Clock leaves wider than 40 um are cut into parts, each with its own buffer. The builder had put up to 145 um
+  on one leaf.
+- The pixel scan ports get 200 ps in function mode. At 400 ps `scan_out[0]`, which crosses the block from a north
+  slice to the south pins without a register, missed by 20 ps at placement.
+
+Congestion in the spine
+-----------------------
+
+Two attempts on the 576.72 x 288.36 um outline did not route. The first, with a hold margin of 15 ps, inserted 1,861
+hold buffers at the clock tree. Its global route needed all 50 extra iterations, took 11 minutes, and left 35% more
+wire (319,626 um against 236,910 in the trial of the previous layout), with the trunk detoured::
+
+    clkbuf_hub_west/Y (BUFx16f_ASAP7_75t_L)        48.1  170.6
+    clkbuf_branch_west/Y (BUFx16f_ASAP7_75t_L)    920.1 1090.7
+
+The second, with the margin back at 5 ps (796 hold buffers), was no better: WNS -2,994 ps and hold -955 ps at global
+route. A short global route with two iterations left 9,700 overflowing gcells, most of them at x = 240 to 290 um over
+the middle of the south row, and 343 of the 400 nets that appear most often in them run inside the spine. The spine
+was 14.0 um high, and its middle, which holds the register file, the configuration copy and the sequencer, was 40 to
+55% full.
+
+The outline is twice as wide as high, so the side margins set the spine's height. They went from 4.75 um to 11.23 um,
+which gives 589.68 x 294.84 um and a 20.5 um spine (plan, section Floorplan). The next global route took 4 extra
+iterations and ended without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS (ps)
+     - worst hold SS / FF (ps)
+   * - detailed placement
+     - 10,837
+     - +33.1
+     - (before the tree)
+   * - clock tree
+     - 12,335
+     - -4.9
+     - +5.4 / +4.0
+   * - global route, repaired
+     - 12,436
+     - -73.1
+     - +5.6 / +5.0
+   * - detailed route, extracted
+     - 12,436
+     - -34.8
+     - -8.9 / -13.4
+   * - ECO, final
+     - 12,703
+     - -26.5
+     - +9.2 / -13.3
+
+Every setup miss in the flow's figures above ends at an APB register's scan enable, a path that the flow times
+through the clock crossing's one-period bound and that sign-off never sees, because it holds `scan_en` constant in
+both modes. The worst pixel-domain path after routing had +11.5 ps. The hold figure at FF includes the 15 ps that the
+flow asks early at the source inputs, because its one reference register for both corners lay 15 ps from the fast
+corner's own mean, which sign-off counts from.
+
+Sign-off of this layout
+-----------------------
+
+A whole `signoff run signoff/guillemot.toml` on this layout passed the bench, coverage, mutants, equivalence, gate
+simulation, LVS, routing, placement, the grid, parasitics, corners and the constraint checks. It failed:
+
+- slack: setup -35.3 ps at SS from `src_sof` into `u_source.column_count[0]`, through six hold buffers, and hold
+  -3.1 ps at FF on seven scan paths in the scatter.
+- clocks: the source registers arrive 63 ps after the mean of the port registers (limit 44.45 ps, 5% of the
+  period), and one `clk_apb` leaf ran from the south margin to the spine with 175 ps of slew at TT.
+- ir: 2.68% on VDD and 2.76% on VSS against the top's 1.5%. The drop analysis draws each slice's 50 mW near its
+  middle, and the M8 runs from the nearest M9 strap to there carried most of it.
+- electrical: 19 pins over the 320 ps slew limit, on nets between the south pins and the spine.
+- structure and crossings, which had no entries yet for the APB byte-address bits and the clock crossings.
+
+Flat timing on the same layout (`make check-flat-timing`) met the bank-to-window paths in all eight slices (+429 ps
+setup at SS, +176 ps hold) and the insertion delay (538.4 ps at SS), but read 162.6 ps of skew over both levels,
+with the top's registers between 409 and 538 ps at SS and the slice clock pins between 271 and 308 ps.
+
+The late source registers cause both the port skew and the setup miss: the hold repair padded their inputs against
+the late capture clock, and the padding then costs setup at SS. The clock tree therefore balances every leaf, not
+only each branch's mean: the taps are delayed to the latest slice clock pin, each branch root until its latest leaf
+reaches the target, and then every early leaf on its own. The `clk_apb` leaf is cut by height as well as width, M8
+and M9 stand at half their former pitch, and the ECO repairs slew with a 20% margin.

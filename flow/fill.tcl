@@ -1,4 +1,4 @@
-set checkpoint eco
+set checkpoint [expr {[info exists ::env(FILL_FROM)] ? $::env(FILL_FROM) : "eco"}]
 source flow/load.tcl
 
 # FILL

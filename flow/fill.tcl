@@ -1,4 +1,4 @@
-set checkpoint [expr {[info exists ::env(FILL_FROM)] ? $::env(FILL_FROM) : "eco"}]
+set checkpoint eco
 source flow/load.tcl
 
 # FILL

@@ -63,9 +63,6 @@ set leaf_span 40                    ;# um, widest leaf net after the builder
 set setup_margin 0                  ;# ps
 set hold_margin 5                   ;# ps
 set slew_margin 20                  ;# percent, for the routed nets between the south pins and the spine
-set block_early_derate 0.90         ;# ECO hold repair, see flow/eco.tcl
-set port_leaf_spread 30             ;# ps after the port registers' mean
-set port_leaf_outputs {src_ready pix_valid pix_data* pix_sof pix_eol}
 set early_hold_ports {src_valid src_data* src_sof src_eol pix_line_req pix_frame_req}
 set early_hold 15                   ;# ps, see read_constraints
 

@@ -38,16 +38,16 @@ First review
      - A scan enable registered on entry to the slice misses the first shift edge and then shifts its own scan data.
      - high
      - `scan_en`, `test_mode` and `scan_in` go straight to their loads and are timed in shift mode.
-     - Scan shift simulation through every chain of the top with all slices (`make check-scan`; passed on the
-       placed netlists, not yet on the final ones)
+     - Scan shift simulation through every chain of the top with all slices (`make check-scan`), passed on the final
+       netlists of both levels: 36 chains, the longest 922 flops
    * - R4
      - Spine registers fed at the clock taps arrive about 210 ps before slice registers, and the skew split sums to
        about 120 ps in the flat derated figure.
      - high
      - Skew is budgeted as the flat derated figure: 30 ps in a slice, 25 ps between slice pins, top registers in the
        slices' arrival window on branches delayed by the slice's own pin-to-register latency.
-     - Flat timing run over both levels (`make check-flat-timing`; insertion delay and skew not yet measured,
-       because the top has no routed tree)
+     - Flat timing run over both levels (`make check-flat-timing`). On the routed layout of run 8 the insertion delay
+       is at most 507.7 ps at SS, and the skew is 92.9 ps at FF but 136.9 ps at SS, which stays open
    * - R5
      - An APB reset alone changes `cfg_*` under a running slice, and a disable cuts a line short.
      - medium
@@ -70,8 +70,8 @@ First review
      - A 2:1 pixel select after the bank select puts logic in the bank read cycle.
      - low
      - The window holds whole words and the columns are picked in the next stage.
-     - Flat timing of the bank-to-window paths in all eight instances: +456.7 ps setup at SS on the routed slice
-       under the placed top, with ideal clocks; the final flat run is still to come
+     - Flat timing of the bank-to-window paths in all eight instances on the routed layouts of runs 6 and 8, with
+       propagated clocks: +429 ps setup at SS and +176 ps hold
    * - R9
      - At 4x, 16 horizontal and 4 vertical phases need 64 kernels a set, so five sets do not fit 256 words.
      - low
@@ -103,8 +103,8 @@ Second set of cases
      - None needed in the tree. Port budgets count from the mean clock arrival at the port registers, because the chip
        balances the timing generator and panel interface to the block's insertion delay. The port registers are held
        within the port skew limit of each other.
-     - Port timing and port skew at sign-off: the slice's port registers lie within 13.5 ps of their mean; the
-       top is not yet routed
+     - Port timing and port skew at sign-off: the slice's port registers lie within 9.3 ps of their mean (run 6), the
+       top's within 44.8 ps against 44.45 ps at SS (run 8)
    * - S2
      - A write completes without error between the enable write and the moment the pixel side reports that it runs, and
        reaches the tables while kernels are read.

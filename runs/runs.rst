@@ -73,6 +73,59 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (router)
      - First top route
+   * - 6
+     - slice, RTL freeze
+     - routed, ECO, GDS, sign-off
+     - 30,799
+     - 4,157.0
+     - +3.5
+     - 0.0
+     - +11.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - Slice rebuild at RTL freeze
+   * - 7
+     - top, 576.72 x 288.36 um
+     - global route, stopped
+     - 12,335
+     - 1,783.0
+     - -2,993.9
+     - -1,310,980.2
+     - -954.7 (SS)
+     - 9,700 gcells after 2 iterations
+     - not run
+     - Top rebuild at RTL freeze
+   * - 8
+     - top, 589.68 x 294.84 um
+     - routed, ECO, GDS, sign-off
+     - 12,791
+     - 1,811.1
+     - +5.0
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - Top rebuild at RTL freeze
+   * - 9
+     - top, ECO variants on run 8
+     - ECO, sign-off, not kept
+     - 12,796
+     - 1,811.7
+     - +5.0
+     - 0.0
+     - +1.3 (FF)
+     - 0
+     - 0 (router)
+     - Top rebuild at RTL freeze
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5be0c1d. Its last change removed the twenty gradient flops that were constant at three
+taps (Slice rebuild at RTL freeze), and every run from 6 on is built from it. Later changes are to the flow, the
+constraints, the bench and the documents. The bench gained two checks after the freeze (windows beyond the stored
+range at 4x, and `pix_data` at zero while `pix_valid` is low), and sign-off's bench, coverage, mutants and gate
+simulation passed with them on the slice and on run 8's top.

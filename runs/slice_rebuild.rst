@@ -87,6 +87,17 @@ Detailed routing ended with no violation. A whole `signoff run signoff/guillemot
 
 The SRAM views are typical only, so every slack through an SRAM is an estimate under a 10% derate.
 
-The new mutant draw left four survivors in the slice (rtl/clock_gate.sv:9 on the clock of a coefficient lane gate,
-rtl/slice_phase.sv:226 and :154 at the picture edges, rtl/slice_coef.sv:40 on the word store). They pass the bars but
-are listed for better tests (README, Closed and open).
+The new mutant draw left four survivors in the slice. A bench step with windows beyond the stored range at 4x
+(commit 86b7694) catches two of them (rtl/slice_phase.sv:154 and :226, at the picture edges). The other two are not
+observable at the ports under the interface note:
+
+- rtl/clock_gate.sv:9, lane 1's staging register clocked on the falling edge: the register differs only in the
+  second half of the cycle in which the lane arrives, and the table takes the staging data only in the cycle after
+  a word's last lane. Lanes cannot arrive one pixel cycle apart, because `COEF_DATA` is refused while the previous
+  transfer is busy (interface note, Registers).
+- rtl/slice_coef.sv:40, the store's write term inverted: the word is stored one cycle later with the same address
+  and data, which differs only if a pixel reset lands in that cycle, where the note allows the lane in flight to be
+  lost (interface note, Resets).
+
+With the new bench, the slice's bench, coverage, gate simulation and mutants passed again on the run 6 layout
+(48 caught, 2 set aside by rule, the 2 survivors above).

@@ -67,11 +67,12 @@ both modes. The worst pixel-domain path after routing had +11.5 ps. The hold fig
 flow asks early at the source inputs, because its one reference register for both corners lay 15 ps from the fast
 corner's own mean, which sign-off counts from.
 
-Sign-off of this layout
------------------------
+First sign-off of this layout
+-----------------------------
 
-A whole `signoff run signoff/guillemot.toml` on this layout passed the bench, coverage, mutants, equivalence, gate
-simulation, LVS, routing, placement, the grid, parasitics, corners and the constraint checks. It failed:
+A whole `signoff run signoff/guillemot.toml` on the first layout of the 589.68 um outline passed the bench, coverage,
+mutants, equivalence, gate simulation, LVS, routing, placement, the grid, parasitics, corners and the constraint
+checks. It failed:
 
 - slack: setup -35.3 ps at SS from `src_sof` into `u_source.column_count[0]`, through six hold buffers, and hold
   -3.1 ps at FF on seven scan paths in the scatter.
@@ -82,12 +83,66 @@ simulation, LVS, routing, placement, the grid, parasitics, corners and the const
 - electrical: 19 pins over the 320 ps slew limit, on nets between the south pins and the spine.
 - structure and crossings, which had no entries yet for the APB byte-address bits and the clock crossings.
 
-Flat timing on the same layout (`make check-flat-timing`) met the bank-to-window paths in all eight slices (+429 ps
-setup at SS, +176 ps hold) and the insertion delay (538.4 ps at SS), but read 162.6 ps of skew over both levels,
-with the top's registers between 409 and 538 ps at SS and the slice clock pins between 271 and 308 ps.
+Flat timing on the same layout met the bank-to-window paths in all eight slices and the insertion delay (538.4 ps at
+SS), but read 162.6 ps of skew over both levels, with the top's registers between 409 and 538 ps at SS.
 
-The late source registers cause both the port skew and the setup miss: the hold repair padded their inputs against
-the late capture clock, and the padding then costs setup at SS. The clock tree therefore balances every leaf, not
+The late source registers caused both the port skew and the setup miss: the hold repair padded their inputs against
+the late capture clock, and the padding then cost setup at SS. The clock tree therefore balances every leaf, not
 only each branch's mean: the taps are delayed to the latest slice clock pin, each branch root until its latest leaf
 reaches the target, and then every early leaf on its own. The `clk_apb` leaf is cut by height as well as width, M8
 and M9 stand at half their former pitch, and the ECO repairs slew with a 20% margin.
+
+Run 8
+-----
+
+With those changes the clock tree needed 12 hold buffers where the first layout took 796, and the flow's final
+figures were WNS +5.0 ps, hold +7.2 ps at SS and +3.0 ps at FF. Sign-off ended::
+
+    SIGNOFF FAIL guillemot (not signed off): 25 passed; failed: slack; open: ir, clocks, electrical, record
+
+Slack failed only because the pending row still expected a miss: every slack item passed, with setup +0.5 ps at SS
+and hold +3.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first layout
+     - run 8
+   * - setup, SS
+     - -35.3 ps
+     - +0.5 ps
+   * - hold, FF
+     - -3.1 ps
+     - +3.0 ps
+   * - port register spread about the mean, SS
+     - 63 ps
+     - 44.75 ps (limit 44.45)
+   * - clock-pin slew, TT
+     - 175.5 ps
+     - 55.7 ps (limit 60)
+   * - pins over the slew limit, SS
+     - 19
+     - 3
+   * - static drop, VDD and VSS
+     - 2.68%, 2.76%
+     - 1.90%, 1.76% (limit 1.5%)
+   * - DRC beyond the stock markers
+     - 0
+     - 0
+
+The remaining slew misses are on nets between registers that the placer put in the south margin beside the APB pins
+and their logic in the spine, 140 um away across a slice that only M7 may cross.
+
+Run 9, not kept
+---------------
+
+Two ECO changes were tried on run 8's routed database: early delays through the slices derated to 0.90 for hold
+repair (flat timing read hold into the gather registers 6.7 ps worse than the top's own run), and the strongest clock
+buffer on the leaf of each port register 30 ps or more after the mean (3 leaves). A second ECO round on the first
+one's extracted routes fixed the three slew pins but rerouted 96 nets, made a new one and lost 42 ps of setup. With
+one round, sign-off found three clock nets partly routed after the leaf swaps, the port register spread at 49.5 ps
+and setup -1.1 ps. The ECO went back to run 8's script, and make rebuilds run 8's layout from it.
+
+A denser M7 (5.4 um) for the drop was started on a copy of the build and stopped before routing, because it could not
+be routed, repaired and signed off in the time left.

@@ -6,58 +6,75 @@ takes RGB video of up to 3840 x 2160 on a valid/ready stream and renders it stra
 from four line banks and two copies of a coefficient table. The top (`guillemot`) holds the APB registers, the line
 sequencer, the scatter of source columns and the gather of one 80-bit word per cycle.
 
-![Placed top level: eight slices in two rows, the spine between them](runs/images/top_place.png)
+![Routed top level: eight slices in two rows, the spine between them](runs/images/top_final.png)
 
-**The design is not signed off.** The slice (`guillemot_slice`) gives SIGNOFF PASS on its routed layout. The top is
-routed as a trial, from a netlist that predates the last RTL fix, with 302 ps of clock skew among its own registers
-and no ECO or GDS yet, so no whole sign-off run of the top, and no flat timing run over both levels, has been made. signoff/pending lists every known miss.
+**The design is not signed off.** The slice gives SIGNOFF PASS. The top is routed, ECO'd and streamed, and its
+whole sign-off run fails only on the items listed in signoff/pending; the flat timing run over both levels misses
+its skew limit at SS. RTL is frozen at commit 5be0c1d.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | Slice sign-off, 2becd41 |
-| pixel clock at SS, routed slice | 889 ps | setup +1.3 ps, hold at FF +3.5 ps (sign-off) | run 4, 2becd41 |
-| pixel clock at SS, placed slice | 889 ps, WNS >= -45 ps | WNS 0.0 ps | run 2, c1b9295 |
-| pixel clock at SS, placed top | 889 ps, WNS >= -45 ps | WNS +13.4 ps | run 3, c1b9295 |
-| pixel clock at SS, routed top | 889 ps | -31.6 ps setup, -12.3 ps hold (SS), before ECO, stale netlist (flow) | run 5 |
-| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 13c3619 |
-| insertion delay, both levels | <= 595 ps | slice alone 182 ps (sign-off); over both levels not measured | run 4 |
-| skew, both levels | <= 100 ps, 30 ps in a slice | slice registers 23 ps (sign-off), 129 ps with the gated lanes (flow); over both levels not measured | run 4 |
-| slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um | run 2 |
-| block outline | 2:1, channels <= 12 um | 576.72 x 288.36 um, 11.66 um channels | run 3 |
-| SLVT share | <= 32% of cells | slice 6.3%, top 3.1%, 6.1% in all | runs 3 and 4 |
-| static IR drop | 1.5% a level | slice 0.46% (sign-off); top not measured | run 4 |
-| coverage | 90% lines and branches | 99.4% and 98.8% | Slice sign-off |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | bench, 13c3619 |
-| slice size | estimate 24,000 cells | 25,605 after synthesis | trial synthesis |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
+| top sign-off | SIGNOFF PASS | 25 of 29 checks pass; ir, clocks (port skew) and electrical open | run 8, 336cb02 |
+| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +0.5 ps, hold +3.0 ps | run 8 |
+| pixel clock, flat over both levels | slack >= 0 | setup +3.5 ps at SS; hold -6.7 ps at SS, -1.4 ps at FF | flat run on runs 6 and 8 |
+| bank-to-window paths in all eight slices, flat | slack >= 0 | +429 ps setup, +176 ps hold at SS | flat run on runs 6 and 8 |
+| insertion delay, both levels | <= 595 ps | 507.7 ps at SS | flat run on runs 6 and 8 |
+| skew, both levels | <= 100 ps | 136.9 ps at SS, 92.9 ps at FF (derated, below each pair's common point) | flat run on runs 6 and 8 |
+| skew inside a slice (plan's budget) | <= 30 ps | 57.6 ps at SS, counted below the tap | flat run on runs 6 and 8 |
+| port register skew at SS | <= 44.45 ps | slice 9.3 ps, top 44.75 ps | runs 6 and 8 |
+| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 86b7694 |
+| static IR drop | 1.5% a level | slice 0.46%, top 1.90% (VDD) | runs 6 and 8 |
+| power, workload | | slice 50.4 mW, block 407.5 mW | runs 6 and 8 |
+| slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um core | run 6 |
+| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 8 |
+| SLVT share | <= 32% of cells | slice 5.8%, top 2.4% | runs 6 and 8 |
+| coverage | 90% lines and branches | 99.4% and 98.8% | runs 6 and 8 |
+| mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 caught, 2 survivors | 86b7694 |
+| slice size | estimate 24,000 cells | 25,513 after synthesis | run 6 |
 
-Figures come from the flow's own reports unless marked otherwise; the records in runs/ give the lines behind them.
-The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a 10% derate.
+Figures come from `signoff run` unless marked as the flow's or the flat run's; the records in runs/ give the lines
+behind them. The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a
+10% derate.
 
 ## Closed and open
 
-- Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3), the bench (eleven runs, every
-  word checked), constraints by mode, the flow through detailed placement at both levels, and the slice through
-  routing, a hold ECO, GDS and sign-off.
-- Open: the top's clock tree balance, ECO and GDS (its layout so far comes from RTL before commit 62f7ba8, so it
-  must be rebuilt from synthesis), the whole sign-off run of the top, the flat timing run over both levels with insertion delay and
-  skew, the scan shift simulation on the final netlists, and the skew inside the slice against the plan's 30 ps.
-- Known weakness: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software reloads
-  the word in progress (interface note, section Resets).
+- Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3, frozen at 5be0c1d), the bench
+  (eleven runs, every word checked), constraints by mode, the flow from synthesis to GDS at both levels with ECO,
+  fill and views, the slice's sign-off, and the project's own checks: scan shift through all 36 chains, four-state
+  simulation and the floorplan and target checks pass on the final layouts.
+- Open at the top (signoff/pending): static drop 1.90% against 1.5%, port register spread 44.75 ps against
+  44.45 ps, and three pins over the slew limit at SS. A denser M7 for the drop was started and not finished.
+- Open in flat timing: skew over both levels 136.9 ps at SS against 100 ps, with about 55 ps of it from 5% OCV on
+  500 ps of unshared clock path, hold -6.7 ps at SS from a slice output into the gather, and the plan's 30 ps budget
+  inside a slice (57.6 ps).
+- Known weaknesses: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
+  reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
+  note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on
+  the word store); the reasons are in runs/ (Slice rebuild at RTL freeze).
 
 ## Using it
 
-Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and its `sta`,
+Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
+(default /opt/orfs/flow).
 
     .ci/run              # the test command: make ci
-    make slice-place     # slice from RTL to placement; also slice-final, slice-gds, slice-views
-    make top-place       # the top, with the slice's views
+    make slice-gds slice-views   # slice from RTL to GDS, LEF and Liberty
+    make top-gds         # the top, on the slice's views
+    make handoff         # both levels, the top's LEF and Liberty, and the flat netlist
     make signoff         # every level to GDS, then signoff and the project's own checks
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top, the bench on the slice, the slice flow
-through global placement with the floorplan check, and `signoff run --early` on both levels.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice, the slice
+flow through global placement with the floorplan check, and `signoff run --early` on both levels. `make signoff` runs
+`signoff run` on the slice and the top, then the project's own checks: the floorplan and scan targets, a four-state
+simulation in Icarus, the other targets that sign-off does not measure, the scan shift simulation through all 36
+chains, and flat timing in `sta` over both levels at SS and FF in both modes. Each own check has a `-fault` target
+that shows it failing on a broken input. Stages are keyed on a stamp of each source file's content, so a fresh
+checkout rebuilds only what changed.
 
 ## Documents
 

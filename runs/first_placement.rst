@@ -85,4 +85,4 @@ resources with no overflow.
 Not judged here: paths into and out of the slices, because the slice views then came from the unplaced slice with an
 ideal clock (its output arcs read about -350 ps). Those paths are timed only from the routed slice's views.
 
-Pictures: images/slice_place.png and images/top_place.png.
+Pictures: images/slice_place.png and images/top_place.png, now of runs 6 and 8.

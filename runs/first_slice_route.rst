@@ -51,4 +51,4 @@ The early end is the coefficient staging behind its clock gates, which the tree 
 the free branches. The plan allows 30 ps inside a slice. This is the next fix in the clock tree stage (gated branches
 built and balanced with the rest), and it is not closed in this run.
 
-Picture: images/slice_final.png.
+Picture: images/slice_final.png, now of run 6.

@@ -146,3 +146,6 @@ and setup -1.1 ps. The ECO went back to run 8's script, and make rebuilds run 8'
 
 A denser M7 (5.4 um) for the drop was started on a copy of the build and stopped before routing, because it could not
 be routed, repaired and signed off in the time left.
+
+Pictures: images/top_place.png and images/top_final.png (run 8, written by flow/image.tcl), and images/slice_final.png
+(run 6).

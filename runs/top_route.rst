@@ -87,4 +87,4 @@ worst insertion is about 472 ps against 595. A first sign-off of timing and layo
 The ECO mends setup by threshold swaps and sizing only, because repair on the routed database crashed. Flat skew over
 both levels was not measured.
 
-Picture: images/top_route.png (cells only, written by flow/image.tcl with STAGE=route).
+The picture of this trial layout was not kept. images/top_final.png shows the rebuilt top (Top rebuild at RTL freeze).

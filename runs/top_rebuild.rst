@@ -134,6 +134,17 @@ and hold +3.0 ps at FF.
 The remaining slew misses are on nets between registers that the placer put in the south margin beside the APB pins
 and their logic in the spine, 140 um away across a slice that only M7 may cross.
 
+The layout was rebuilt from run 8's scripts at commit 336cb02, with the same flow figures, and a whole sign-off run
+with `--record` (which wrote the top's row of runs/signoff.csv) ended::
+
+    SIGNOFF OPEN guillemot (not signed off): 26 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on that layout and the slice of run 6 (`make check-flat-timing`) gave, at SS: setup +3.5 ps, hold
+-6.7 ps into `u_gather.data_stage[17]` from a slice output, insertion 507.7 ps, skew 136.9 ps below the trunk's first
+buffer (143.0 ps without the common spread), and 57.6 ps inside each slice below its tap. At FF the skew is 92.9 ps,
+hold -1.4 ps, and 36.0 ps inside a slice. Every bank-to-window path meets in all eight slices. About 55 ps of the SS
+skew is the 5% early and late derate on some 500 ps of clock path that two sinks do not share.
+
 Run 9, not kept
 ---------------
 

@@ -17,7 +17,7 @@ its skew limit at SS. RTL is frozen at commit 5be0c1d.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
-| top sign-off | SIGNOFF PASS | 25 of 29 checks pass; ir, clocks (port skew) and electrical open | run 8, 336cb02 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; ir, clocks (port skew) and electrical open | run 8, 336cb02 |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
 | pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +0.5 ps, hold +3.0 ps | run 8 |
 | pixel clock, flat over both levels | slack >= 0 | setup +3.5 ps at SS; hold -6.7 ps at SS, -1.4 ps at FF | flat run on runs 6 and 8 |

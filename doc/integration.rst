@@ -59,8 +59,8 @@ Clocks
 10 ns. The insertion delay from the `clk_pix` pin to every flop and SRAM clock pin is at most 595 ps at SS, and the
 skew across both levels at most 100 ps. The source and panel interfaces trade pixels with the block unretimed, so the
 chip must balance the clocks of the timing generator and the panel interface to the block's insertion delay. The port
-budgets below count from the mean clock arrival at the block's port registers, and those registers are held within
-30 ps of each other.
+budgets below count from the mean clock arrival at the block's port registers, and each of those registers is held
+within 5% of the period (44 ps) of that mean at every corner.
 
 Port budgets
 ------------
@@ -129,7 +129,7 @@ its APB domain. Every chain inverts at each scan flop, because the kit's scan fl
 Power
 -----
 
-VDD and VSS come in on M9 straps, 1.6 um wide at a 21.6 um pitch across the whole block. The static IR drop limit of
+VDD and VSS come in on M9 straps, 1.6 um wide at a 10.8 um pitch across the whole block. The static IR drop limit of
 3% per rail, counted from the M9 straps, is shared out between the levels, because their drops add: 1.5% in the top's
 grid down to the slice pins and the top's cells, and 1.5% in each slice's own grid. The figures assume 3 mW for each
 `fakeram_256x64` and 5 mW for each `fakeram_256x128`.

@@ -109,7 +109,7 @@ TOP_RTL = $(wildcard $(RTL_DIR)/*.sv)
 TOP_DEPS = $(call stamps,flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
 	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc) $(SLICE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-eco top-final top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-adjust top-eco top-final top-gds \
 	top-image
 
 top-synth: $(TOP)/synth.v
@@ -119,6 +119,7 @@ top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-adjust: $(TOP)/adjust.odb
 top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
@@ -147,8 +148,11 @@ $(TOP)/cts.odb: $(TOP)/place.odb $(TOP_DEPS) $(call stamps,flow/cts.tcl flow/top
 $(TOP)/route.odb: $(TOP)/cts.odb $(TOP_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/route.log flow/route.tcl
 
-$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl)
-	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl
+$(TOP)/adjust.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/top_adjust.tcl)
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/adjust.log flow/top_adjust.tcl
+
+$(TOP)/eco.odb: $(TOP)/adjust.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl)
+	LEVEL=top ECO_SOURCE=adjust $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl
 
 $(TOP)/final.odb: $(TOP)/eco.odb $(TOP_DEPS) $(call stamps,flow/fill.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/fill.log flow/fill.tcl

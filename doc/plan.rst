@@ -326,6 +326,16 @@ as an H-tree to four taps, each between a north and a south slice, where it feed
 pins hang on the register tree. `clk_apb` is a small tree in the south-centre APB region. The insertion delay from the
 block clock pin to every flop and SRAM clock pin is at most 595 ps, and the skew across both levels at most 100 ps.
 
+The top's tree is first balanced on placement estimates, which put the slice clock pins up to 30 ps away from their
+extracted arrival and spread the top's registers over 70 ps at SS. After routing, the tree is balanced again on
+extracted parasitics, in two passes that are each routed and extracted. A slice counts at its clock pin plus the mean
+of the slow view's shortest and longest clock paths (160 ps), and a register leaf at its registers' mean. From the root
+down, a node whose whole subtree is early gets a chain of delay cells ahead of its input, and a node whose whole
+subtree is late loses delay from a chain of the first pass. The first pass aims at the latest arrival, the second at
+the middle of the spread that remains. The chains are built from delay cells measured in place and corrected against
+the timing after insertion, and the routed result still moves by 10 to 25 ps a chain, which is why a second pass
+follows.
+
 Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain, whose flops reset
 asynchronously. All other logic resets synchronously, because ASAP7 scan flops have no asynchronous reset. The slices
 receive the pixel reset as a registered signal. In `test_mode` each synchronizer output follows its pin.
@@ -358,7 +368,13 @@ The source logic is held by a placement region to the west end of the spine, nex
 delay of the stream leaves too little of the period to cross the block ahead of the first register. The panel word
 leaves from the gather's last register at the east end. The south edge carries the clock pin at its middle, with the
 APB port to its west and the resets and test ports to its east. The top routes M1 to M7, crosses the slices on M7 only,
-and carries its power on M7 straps to the slices' M6 pins and an M8 and M9 mesh.
+and carries its power on M7 straps to the slices' M6 pins and an M8 and M9 mesh. The drop analysis draws a slice's
+current at the middle of each of its M6 straps, so a VDD and VSS pair of M7 straps stands on every slice's centre line,
+at a fifteenth of the 144.72 um column pitch (9.648 um).
+
+Nets from the spine to cells in the north or south margin cross a slice on M7 alone, where no buffer can stand. After
+routing, each such net whose slew is over 85% of the limit gets a buffer in the nearest channel, halfway up the slice
+row, and a weak buffer driving a long net elsewhere is sized up.
 
 Scan
 ----

@@ -1,66 +1,123 @@
-set checkpoint route
+# The top starts from its adjusted routing (clock balance and channel buffers), a slice from its routing.
+set checkpoint [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 source flow/load.tcl
 set eco_slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
+set clock_pin_slew 70.0                     ;# ps at SS, sign-off's 60 ps at TT
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route.spef
+  read_spef -corner $corner $out_dir/$checkpoint.spef
 }
 report_stage route_extracted
 
-# SNAPSHOT
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# CLOCK PIN SLEW
+# A clock leaf can drive a register far from the buffer, where the wide-leaf split put the buffer midway between
+# the register and a load that the tree builder added for balance. Such a buffer is moved to its registers, so that
+# the wire to their clock pins is short, and its nets are routed again.
+proc move_far_leaves {} {
+  global block clock_pin_slew
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0 || $worst <= $clock_pin_slew} continue
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    set target_x [expr {round($sum_x / $count)}]
+    set target_y [expr {round($sum_y / $count)}]
+    $inst setLocation $target_x $target_y
+    utl::report [format "Clock leaf %s moved %.1f um to its %d registers, clock pin slew %.1f ps" [$inst getName] \
+      [expr {(abs($target_x - $x) + abs($target_y - $y)) / double([$block getDbUnitsPerMicron])}] $count $worst]
+    incr moved
+  }
+  utl::report "Clock leaves moved: $moved"
 }
 
-# REPAIR
-# Extracted parasitics show the last few misses that the global routes hid. Setup is mended by Vt swaps and
-# sizing only, because rebuffering on the routes of an incremental start stops on route trees that miss pins
-# (RSZ-0074) or crashes.
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_connect
+# A second round runs only where the extracted result of the first still misses setup or hold. In the top, leaves
+# that the clock balance matched at SS stand up to 50 ps apart at FF, and there the first round's hold repair on
+# global routes fell 9 ps short.
+proc eco_misses {} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return [expr {$worst < 0}]
+}
 
-# Every net of a new, resized or moved cell loses its wires, so that the router takes it up again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round > 1 && ![eco_misses]} break
+  # SNAPSHOT
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # REPAIR
+  # Extracted parasitics show the last few misses that the global routes hid. Setup is mended by Vt swaps and
+  # sizing only, because rebuffering on the routes of an incremental start stops on route trees that miss pins
+  # (RSZ-0074) or crashes.
+  global_route -start_incremental
+  if {$round == 1} {
+    move_far_leaves
+    repair_design -slew_margin $eco_slew_margin
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  # Every net of a new, resized or moved cell loses its wires, so that the router takes it up again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-utl::report "ECO: [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+  utl::report "ECO round $round: [dict size $touched] nets to reroute"
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
-# DETAILED ROUTE
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -output_maze $out_dir/maze.log -verbose 1
-if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
-  utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
-}
+  # DETAILED ROUTE
+  eco_detailed_route -output_drc $out_dir/reports/eco_drc.rpt -output_maze $out_dir/maze.log -verbose 1
+  if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
+    utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
+  }
 
-# RESULT
-write_db $out_dir/eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/eco.spef
+  # RESULT
+  write_db $out_dir/eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco.spef
+  }
+  report_stage eco_round_$round
 }
 report_stage eco
 report_clock_skew -digits 1

@@ -86,6 +86,43 @@ if {$checkpoint ne "synth"} {
 source $signal_rc_script
 set_wire_rc -clock -layer $clock_layer
 
+# ECO ROUTING
+# On a routed database the router can stop at a pin that it finds no access point for (DRT-1231), on a net that the
+# ECO did not touch. The wires of that cell's nets are then removed and the route is run again.
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set pin [string map {\\ {}} $pin]
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string map {\\ {}} [$inst getName]] ne $cell} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+    }
+    if {$removed == 0} {
+      error $message
+    }
+    utl::report "Detailed route attempt $attempt stopped at $pin, which has no access point; its nets are routed again"
+  }
+  error "detailed route failed after five attempts"
+}
+
 # STAGE RESULTS
 proc save_stage {stage} {
   global out_dir

@@ -117,6 +117,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (router)
      - Top rebuild at RTL freeze
+   * - 10
+     - top, M7 pairs on the slice centres, clock balance after routing
+     - routed, adjusted, two ECO rounds, GDS, sign-off
+     - 12,779
+     - 1,815.5
+     - +5.4
+     - 0.0
+     - +2.2 (FF)
+     - 0
+     - 0 (sign-off)
+     - Top closure
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

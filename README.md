@@ -9,30 +9,30 @@ sequencer, the scatter of source columns and the gather of one 80-bit word per c
 ![Routed top level: eight slices in two rows, the spine between them](runs/images/top_final.png)
 
 **The design is not signed off.** The slice gives SIGNOFF PASS. The top is routed, ECO'd and streamed, and its
-whole sign-off run fails only on the items listed in signoff/pending; the flat timing run over both levels misses
-its skew limit at SS. RTL is frozen at commit 5be0c1d.
+whole sign-off run leaves one item open, the static drop on VSS. The flat timing run over both levels misses its
+skew limit at SS and FF. RTL is frozen at commit 5be0c1d.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; ir, clocks (port skew) and electrical open | run 8, 336cb02 |
+| top sign-off | SIGNOFF PASS | 27 checks pass; ir (VSS drop) open | run 10 |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
-| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +0.5 ps, hold +3.0 ps | run 8 |
-| pixel clock, flat over both levels | slack >= 0 | setup +3.5 ps at SS; hold -6.7 ps at SS, -1.4 ps at FF | flat run on runs 6 and 8 |
-| bank-to-window paths in all eight slices, flat | slack >= 0 | +429 ps setup, +176 ps hold at SS | flat run on runs 6 and 8 |
-| insertion delay, both levels | <= 595 ps | 507.7 ps at SS | flat run on runs 6 and 8 |
-| skew, both levels | <= 100 ps | 136.9 ps at SS, 92.9 ps at FF (derated, below each pair's common point) | flat run on runs 6 and 8 |
-| skew inside a slice (plan's budget) | <= 30 ps | 57.6 ps at SS, counted below the tap | flat run on runs 6 and 8 |
-| port register skew at SS | <= 44.45 ps | slice 9.3 ps, top 44.75 ps | runs 6 and 8 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +4.7 ps, hold +2.2 ps | run 10 |
+| pixel clock, flat over both levels | slack >= 0 | setup -2.7 ps at SS; hold +2.4 ps at SS, +1.6 ps at FF | flat run on runs 6 and 10 |
+| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 6 and 10 |
+| insertion delay, both levels | <= 595 ps | 549.2 ps at SS | flat run on runs 6 and 10 |
+| skew, both levels | <= 100 ps | pixel clock 118.3 ps at SS, 106.0 ps at FF; APB clock 115.7 ps at SS (derated, below each pair's common point) | flat run on runs 6 and 10 |
+| skew inside a slice (plan's budget) | <= 30 ps | 57.6 ps at SS, counted below the tap | flat run on runs 6 and 10 |
+| port register skew at SS | <= 44.45 ps | slice 9.3 ps, top within the limit at every corner | runs 6 and 10 |
 | throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 86b7694 |
-| static IR drop | 1.5% a level | slice 0.46%, top 1.90% (VDD) | runs 6 and 8 |
-| power, workload | | slice 50.4 mW, block 407.5 mW | runs 6 and 8 |
+| static IR drop | 1.5% a level | slice 0.46%, top 0.90% VDD and 1.83% VSS | runs 6 and 10 |
+| power, workload | | slice 50.4 mW, block 407.6 mW | runs 6 and 10 |
 | slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um core | run 6 |
-| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 8 |
-| SLVT share | <= 32% of cells | slice 5.8%, top 2.4% | runs 6 and 8 |
-| coverage | 90% lines and branches | 99.4% and 98.8% | runs 6 and 8 |
+| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 10 |
+| SLVT share | <= 32% of cells | slice 5.8%, top 2.5% | runs 6 and 10 |
+| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 10 |
 | mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 caught, 2 survivors | 86b7694 |
 | slice size | estimate 24,000 cells | 25,513 after synthesis | run 6 |
 
@@ -46,11 +46,11 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   (eleven runs, every word checked), constraints by mode, the flow from synthesis to GDS at both levels with ECO,
   fill and views, the slice's sign-off, and the project's own checks: scan shift through all 36 chains, four-state
   simulation and the floorplan and target checks pass on the final layouts.
-- Open at the top (signoff/pending): static drop 1.90% against 1.5%, port register spread 44.75 ps against
-  44.45 ps, and three pins over the slew limit at SS. A denser M7 for the drop was started and not finished.
-- Open in flat timing: skew over both levels 136.9 ps at SS against 100 ps, with about 55 ps of it from 5% OCV on
-  500 ps of unshared clock path, hold -6.7 ps at SS from a slice output into the gather, and the plan's 30 ps budget
-  inside a slice (57.6 ps).
+- Open at the top (signoff/pending): static drop 1.83% on VSS against 1.5%, on the spine's first row rail, which
+  the core grid's M5 straps do not reach (runs/, Top closure). VDD passes at 0.90%.
+- Open in flat timing: skew over both levels 118.3 ps at SS and 106.0 ps at FF against 100 ps for the pixel clock
+  and 115.7 ps at SS for the APB clock, setup -2.7 ps at SS into a source register (flat only), and the plan's 30 ps
+  budget inside a slice (57.6 ps).
 - Known weaknesses: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
   reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on

@@ -128,6 +128,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (sign-off)
      - Top closure
+   * - 11
+     - top, run 10 with the slice grid's halo removed
+     - routed, adjusted, two ECO rounds, not kept
+     - 12,918
+     - 1,824.6
+     - -29.9
+     - -38.8
+     - +5.3 (FF)
+     - 0
+     - not run
+     - Top closure
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -45,8 +45,9 @@ bottom rail of the spine at y = 139.32 um, in both run 8 (1.76%) and run 10::
 
 The core grid's M5 straps in the spine stop at y = 139.84 um (VSS) and 139.57 um (VDD), where pdngen cuts them at
 the slices' 1.08 um grid halo, so the VSS rail on the spine's first row boundary has no via to M5 and carries its
-cells' current along 18 nm of M1 and M2. Letting the M5 straps reach that rail (a smaller halo for the slice grid)
-is the next change. It was not made in this run.
+cells' current along 18 nm of M1 and M2. With no halo on the slice grid, the same grid step puts the VSS straps at
+139.30 to 158.34 um, over that rail, and the drop of the slices stays at 0.89% and 1.10% in the analysis above. Run 11
+tried that change and was not kept (below).
 
 Channel buffers
 ---------------
@@ -179,3 +180,21 @@ slices' registers, and the source registers' leaf (the south branch, at 490.9 ps
 pixel clock's skew is set by the same early leaf against the latest slice registers (window registers behind their
 clock gates), and at FF by the delay chains, which speed up more than the trunk between SS and FF. The APB tree was
 rebuilt with the rest of the top and is not balanced after routing. All of these stay listed in signoff/pending.
+
+Run 11: slice grid without halo
+-------------------------------
+
+Run 11 is run 10's flow with no halo on the slice grid, rebuilt from the grid on in a separate build folder. The
+clock balance ended at 494.3 to 535.5 ps after its second pass. The ECO's first round rerouted 874 nets (450 in run
+10), stopped once at a pin without access point (`u_gather.data_stage[43]` SI) and ended at -111.4 ps of setup; the
+second round reached -29.9 ps (TNS -38.8 ps) and +5.3 ps of hold at FF::
+
+    eco_round_2    cells  12918  ...  WNS   -29.9 ps  TNS     -38.8 ps  WHS slow    5.5 ps  ...  WHS fast    5.3 ps
+
+The two misses, read on run 11's extracted ECO result, are `u_slice_0` to `scan_out[3]` (-29.9 ps, against the
+200 ps function-mode budget of a scan port whose chain crosses the block without a register) and the pixel reset
+into the derived clock gate (-8.9 ps). A setup miss of that size is beyond the ECO's Vt swaps and sizing, so run 11
+was stopped before sign-off, and its drop on VSS was not measured. The flow stays at run 10's grid, and the halo change remains the fix to try for the
+VSS drop, with a third ECO round or the setup paths of run 11 read first.
+
+runs/signoff.csv still holds run 8's top row, because run 10's sign-off ran without `--record`.

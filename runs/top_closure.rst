@@ -181,6 +181,11 @@ pixel clock's skew is set by the same early leaf against the latest slice regist
 clock gates), and at FF by the delay chains, which speed up more than the trunk between SS and FF. The APB tree was
 rebuilt with the rest of the top and is not balanced after routing. All of these stay listed in signoff/pending.
 
+The other own checks were run on run 10's final databases and pass: the floorplan and scan targets of the top
+(outline 2.0000, widest channel 11.664 um, four top chains of 599 to 607 flops, 32 slice chains linked), the SLVT
+share (top 2.5%, block 5.7%), the four-state simulation, and the scan shift through all 36 chains (64 bits each,
+none wrong).
+
 Run 11: slice grid without halo
 -------------------------------
 

@@ -202,4 +202,7 @@ into the derived clock gate (-8.9 ps). A setup miss of that size is beyond the E
 was stopped before sign-off, and its drop on VSS was not measured. The flow stays at run 10's grid, and the halo change remains the fix to try for the
 VSS drop, with a third ECO round or the setup paths of run 11 read first.
 
-runs/signoff.csv still holds run 8's top row, because run 10's sign-off ran without `--record`.
+With the two stale rows removed from signoff/pending, a second whole sign-off of run 10 with `--record` (which wrote
+the top's row of runs/signoff.csv, `build/signoff_try/top_s8`) ended::
+
+    SIGNOFF OPEN guillemot (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record

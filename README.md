@@ -17,9 +17,9 @@ skew limit at SS and FF. RTL is frozen at commit 5be0c1d.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
-| top sign-off | SIGNOFF PASS | 27 checks pass; ir (VSS drop) open | run 10 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; ir (VSS drop) open | run 10, 53fc50a |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
-| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +4.7 ps, hold +2.2 ps | run 10 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +4.7 ps, hold +2.2 ps | run 10, 53fc50a |
 | pixel clock, flat over both levels | slack >= 0 | setup -2.7 ps at SS; hold +2.4 ps at SS, +1.6 ps at FF | flat run on runs 6 and 10 |
 | bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 6 and 10 |
 | insertion delay, both levels | <= 595 ps | 549.2 ps at SS | flat run on runs 6 and 10 |

@@ -148,10 +148,10 @@ $(TOP)/cts.odb: $(TOP)/place.odb $(TOP_DEPS) $(call stamps,flow/cts.tcl flow/top
 $(TOP)/route.odb: $(TOP)/cts.odb $(TOP_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/route.log flow/route.tcl
 
-$(TOP)/adjust.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/top_adjust.tcl)
+$(TOP)/adjust.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/top_adjust.tcl flow/top_channels.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/adjust.log flow/top_adjust.tcl
 
-$(TOP)/eco.odb: $(TOP)/adjust.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl)
+$(TOP)/eco.odb: $(TOP)/adjust.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl flow/top_channels.tcl)
 	LEVEL=top ECO_SOURCE=adjust $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl
 
 $(TOP)/final.odb: $(TOP)/eco.odb $(TOP_DEPS) $(call stamps,flow/fill.tcl)

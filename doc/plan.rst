@@ -326,15 +326,23 @@ as an H-tree to four taps, each between a north and a south slice, where it feed
 pins hang on the register tree. `clk_apb` is a small tree in the south-centre APB region. The insertion delay from the
 block clock pin to every flop and SRAM clock pin is at most 595 ps, and the skew across both levels at most 100 ps.
 
+The top's own registers hang on branches of their own from the H-tree: those of the inner columns from the hub's
+wires, those of the outer columns from the branch buffers, the clock gates' from the hub, and the registers by the
+south pins from the hub too. Every branch therefore shares the trunk and hub with the slices, and the 5% derate of
+the flat skew counts only below the hub. Delay cells are low Vt buffers (BUFx2 LVT), like the slices' tree, so that
+a branch balanced at SS stays balanced at FF.
+
 The top's tree is first balanced on placement estimates, which put the slice clock pins up to 30 ps away from their
-extracted arrival and spread the top's registers over 70 ps at SS. After routing, the tree is balanced again on
-extracted parasitics, in two passes that are each routed and extracted. A slice counts at its clock pin plus the mean
-of the slow view's shortest and longest clock paths (160 ps), and a register leaf at its registers' mean. From the root
-down, a node whose whole subtree is early gets a chain of delay cells ahead of its input, and a node whose whole
-subtree is late loses delay from a chain of the first pass. The first pass aims at the latest arrival, the second at
-the middle of the spread that remains. The chains are built from delay cells measured in place and corrected against
-the timing after insertion, and the routed result still moves by 10 to 25 ps a chain, which is why a second pass
-follows.
+extracted arrival and spread the top's registers over 70 ps at SS. After routing, both clock trees are balanced
+again on extracted parasitics, in two passes that are each routed and extracted. A slice counts at its clock pin
+plus the mean of the slow view's shortest and longest clock paths, derated by the SDC's late 1.05 as every other
+arrival in the pass is (168 ps), and a register leaf at its registers' mean. From the root down, a node whose whole
+subtree is early gets a chain of delay cells ahead of its input, and a node whose whole subtree is late loses delay
+from a chain of the first pass. The first pass aims at the latest arrival, the second at the middle of the spread
+that remains. The chains are built from delay cells measured in place and corrected against the timing after
+insertion, and the routed result still moves by 10 to 25 ps a chain. A trim then swaps the threshold voltage of
+clock buffers on the part of the tree that feeds a single leaf or tap, which keeps every footprint and wire, so it
+needs no further routing.
 
 Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain, whose flops reset
 asynchronously. All other logic resets synchronously, because ASAP7 scan flops have no asynchronous reset. The slices
@@ -370,11 +378,15 @@ leaves from the gather's last register at the east end. The south edge carries t
 APB port to its west and the resets and test ports to its east. The top routes M1 to M7, crosses the slices on M7 only,
 and carries its power on M7 straps to the slices' M6 pins and an M8 and M9 mesh. The drop analysis draws a slice's
 current at the middle of each of its M6 straps, so a VDD and VSS pair of M7 straps stands on every slice's centre line,
-at a fifteenth of the 144.72 um column pitch (9.648 um).
+at a fifteenth of the 144.72 um column pitch (9.648 um). The slices' grid takes no halo. With the 1.08 um placement
+halo as grid halo, the core grid's M5 straps stopped short of the spine's first row rail, whose cells then drew
+their ground along M1 and M2 alone (1.83% of drop on VSS).
 
 Nets from the spine to cells in the north or south margin cross a slice on M7 alone, where no buffer can stand. After
 routing, each such net whose slew is over 85% of the limit gets a buffer in the nearest channel, halfway up the slice
-row, and a weak buffer driving a long net elsewhere is sized up.
+row, and a weak buffer driving a long net elsewhere is sized up. Each ECO round does the same on the extracted slews
+at 80% of the limit before its own repair, because a buffer that repair_design puts beside the driver leaves the
+long M7 wire as it was.
 
 Scan
 ----

@@ -4,6 +4,10 @@ source flow/load.tcl
 set eco_slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
+if {[info exists channel_procs]} {
+  source $channel_procs
+  slice_rows_and_channels
+}
 set clock_pin_slew 70.0                     ;# ps at SS, sign-off's 60 ps at TT
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$checkpoint.spef
@@ -47,18 +51,20 @@ proc move_far_leaves {} {
   utl::report "Clock leaves moved: $moved"
 }
 
-# A second round runs only where the extracted result of the first still misses setup or hold. In the top, leaves
-# that the clock balance matched at SS stand up to 50 ps apart at FF, and there the first round's hold repair on
-# global routes fell 9 ps short.
+# A further round runs only where the extracted result of the last one still misses setup, hold, slew or load.
+# In the top, leaves that the clock balance matched at SS stand up to 50 ps apart at FF, and there the first
+# round's hold repair on global routes fell 9 ps short.
 proc eco_misses {} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   foreach corner {slow fast} {
     set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
   }
-  return [expr {$worst < 0}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::report [format "ECO check: worst slack %.1f ps, %d slew and load violations" $worst $electrical]
+  return [expr {$worst < 0 || $electrical > 0}]
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   if {$round > 1 && ![eco_misses]} break
   # SNAPSHOT
   set before [dict create]
@@ -73,7 +79,24 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     move_far_leaves
-    repair_design -slew_margin $eco_slew_margin
+  }
+
+  # A net that crosses a slice row runs on M7 alone over the slice, so a buffer that repair_design adds beside
+  # its driver leaves the long wire as it was. Where the level has slice rows, such a net gets its buffer in the
+  # channel instead, on extracted slews.
+  if {[info exists channel_procs]} {
+    channel_buffers eco_channel_$round [expr {1.0 - $eco_slew_margin / 100.0}]
+  }
+
+  # A net that repair_design makes has no parasitics until it is routed and extracted, so the buffer chosen for
+  # it can be far too weak for the wire it gets. Where the level lists small buffers for this, they are barred
+  # while it runs, and a later round mends on extracted parasitics what the first one got wrong.
+  if {[info exists eco_design_dont_use]} {
+    set_dont_use [get_lib_cells $eco_design_dont_use]
+  }
+  repair_design -slew_margin $eco_slew_margin
+  if {[info exists eco_design_dont_use]} {
+    unset_dont_use [get_lib_cells $eco_design_dont_use]
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup,swap
   repair_timing -hold -hold_margin $hold_margin

@@ -50,11 +50,12 @@ set scan_controls_hold_only 1
 
 # CLOCK TREE
 set clock_port clk_pix
+set apb_clock_port clk_apb
 set clock_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx2_ASAP7_75t_R
-set delay_step 25                   ;# ps, one delay buffer at SS
+set delay_buffer BUFx2_ASAP7_75t_L  ;# low Vt like the slices' tree, so that both speed up alike at FF
+set delay_step 20                   ;# ps, one delay buffer at SS
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set cluster_size 20
@@ -65,6 +66,8 @@ set hold_margin 5                   ;# ps
 set slew_margin 20                  ;# percent, for the routed nets between the south pins and the spine
 set early_hold_ports {src_valid src_data* src_sof src_eol pix_line_req pix_frame_req}
 set early_hold 15                   ;# ps, see read_constraints
+set eco_design_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}   ;# for repair_design on routed nets, see the ECO
+set channel_procs flow/top_channels.tcl
 
 # ROUTING
 set route_top_layer M7

@@ -2,7 +2,7 @@ set checkpoint route
 source flow/load.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source flow/top_channels.tcl
 
 proc read_parasitics {stage} {
   global out_dir
@@ -12,11 +12,6 @@ proc read_parasitics {stage} {
 }
 read_parasitics route
 report_stage route_extracted
-
-proc microns {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
 
 proc late {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -44,10 +39,6 @@ proc input_iterm {inst} {
   return $iterm
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc snapshot {} {
   global block
   set before [dict create]
@@ -57,97 +48,17 @@ proc snapshot {} {
   return $before
 }
 
-# SLICE ROWS AND CHANNELS
-set rows {}
-set channels {}
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "guillemot_slice"} continue
-  set box [$inst getBBox]
-  lappend slice_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  lappend rows [list [microns [$box yMin]] [microns [$box yMax]]]
-}
-set rows [lsort -unique $rows]
-set edges [lsort -real -unique [concat [lmap box $slice_boxes {lindex $box 0}] [lmap box $slice_boxes {lindex $box 2}]]]
-for {set index 1} {$index < [llength $edges] - 1} {incr index 2} {
-  lappend channels [expr {([lindex $edges $index] + [lindex $edges [expr {$index + 1}]]) / 2}]
-}
+slice_rows_and_channels
 
 set before [snapshot]
 global_route -start_incremental
-
-# CHANNEL BUFFERS
-# A net from the spine to a cell in the north or south margin crosses a slice on M7 alone, where no buffer can
-# stand, and the routed wire broke the slew limit that the placement estimate had met. Each such net gets a
-# buffer in the nearest channel, halfway up the slice row, for its loads beyond the row. A weak buffer that
-# drives a long net elsewhere is sized up.
-set channel_buffer BUFx6f_ASAP7_75t_R
-set slew_limit [expr {0.85 * [sta::max_slew_check_limit]}]
-set channel_buffers 0
-set resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set worst 0.0
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lappend loads $iterm
-  }
-  if {$worst <= $slew_limit} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set driver_y [microns $driver_y]
-  set crossed [dict create]
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    set y [microns $y]
-    foreach row $rows {
-      lassign $row bottom top
-      if {($driver_y > $top && $y < $bottom) || ($driver_y < $bottom && $y > $top)} {
-        dict lappend crossed $row $iterm
-      }
-    }
-  }
-  if {[dict size $crossed] > 0} {
-    dict for {row iterms} $crossed {
-      set sum 0.0
-      foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum [expr {$sum + [microns $x]}]
-      }
-      set mean_x [expr {$sum / [llength $iterms]}]
-      set channel [lindex $channels 0]
-      foreach x $channels {
-        if {abs($x - $mean_x) < abs($channel - $mean_x)} {
-          set channel $x
-        }
-      }
-      set y [expr {([lindex $row 0] + [lindex $row 1]) / 2}]
-      insert_buffer -net [get_nets [$net getName]] -load_pins [lmap iterm $iterms {get_pins [pin_name $iterm]}] \
-        -buffer_cell $channel_buffer -location [list $channel $y] -buffer_name channel_$channel_buffers \
-        -net_name channel_net_$channel_buffers
-      utl::report [format "Channel buffer %d on %s at (%.1f, %.1f) for %d loads, slew %.0f ps" $channel_buffers \
-        [$net getName] $channel $y [llength $iterms] $worst]
-      incr channel_buffers
-    }
-  } else {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUFx(2|3)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
-      utl::report [format "Resized %s from %s on %s, slew %.0f ps" [$inst getName] $master [$net getName] $worst]
-      incr resized
-    }
-  }
-}
-utl::report "Channel buffers: $channel_buffers, resized drivers: $resized"
+channel_buffers channel 0.85
 
 # SLICE LATENCY
 # The slices' registers sit, on average, midway between the shortest and longest clock paths of the slow view
-# after their clock pins.
+# after their clock pins. The view's paths carry no derate, while every arrival here carries the SDC's late one,
+# so the latency is derated alike. Without that the top's registers were balanced about 8 ps early against the
+# slices' registers, which flat timing reads with the derate inside the slices too.
 set handle [open [lindex [dict get $block_libs slow] 0]]
 set text [read $handle]
 close $handle
@@ -158,10 +69,16 @@ foreach kind {min max} {
   }
   set path($kind) $value
 }
-set slice_latency [expr {($path(min) + $path(max)) / 2}]
+set handle [open $sdc_func]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set_timing_derate -late -cell_delay ([0-9.]+)} $sdc_text -> late_derate]} {
+  utl::error FLW 9 "$sdc_func gives no late cell derate"
+}
+set slice_latency [expr {$late_derate * ($path(min) + $path(max)) / 2}]
 
-# CLOCK TREE OF THE PIXEL CLOCK
-# Every buffer and gate below the clock pin is a node, with the register clock pins and slice clock pins that its
+# CLOCK TREES
+# Every buffer and gate below a clock pin is a node, with the register clock pins and slice clock pins that its
 # output drives. Each node gets the earliest and the latest arrival in its subtree, a register leaf counting at
 # its registers' mean and a slice at its clock pin plus the slice latency.
 proc walk {net node level} {
@@ -188,12 +105,12 @@ proc walk {net node level} {
   }
 }
 
-proc measure_tree {} {
-  global block clock_port slice_latency parent depth children registers slices sinks earliest latest
+proc measure_tree {port} {
+  global block slice_latency parent depth children registers slices sinks earliest latest
   foreach name {parent depth children registers slices sinks earliest latest} {
     set $name [dict create]
   }
-  walk [[$block findBTerm $clock_port] getNet] "" 0
+  walk [[$block findBTerm $port] getNet] "" 0
   dict for {node pins} $registers {
     dict lappend sinks $node [mean [lmap pin $pins {late $pin}]]
   }
@@ -286,9 +203,10 @@ proc cell_of {name} {
 }
 
 # The one change, a buffer added, resized or removed, whose delay from the table comes closest to the change
-# wanted at the node. Returns 0 when none improves on leaving the chain as it is.
+# wanted at the node. Returns 0 when none improves on leaving the chain as it is. A cell that an earlier pass
+# routed is only resized, because removing it and its net inside the incremental global route crashed the router.
 proc correct_chain {node wanted} {
-  global block cell_delay
+  global block cell_delay routed_cells
   set best [list none "" "" 0.0]
   dict for {master value} $cell_delay {
     if {abs($wanted - $value) < abs($wanted - [lindex $best 3])} {
@@ -304,7 +222,7 @@ proc correct_chain {node wanted} {
       }
     }
   }
-  if {[llength $chain]} {
+  if {[llength $chain] && [lindex $chain end] ni $routed_cells} {
     set old [dict get $cell_delay [cell_of [lindex $chain end]]]
     if {abs($wanted + $old) < abs($wanted - [lindex $best 3])} {
       set best [list remove "" "" [expr {-$old}]]
@@ -331,15 +249,18 @@ proc correct_chain {node wanted} {
 # because a cell's delay depends on what it drives and on the slew that the node then sees. The first pass aims at
 # the latest arrival, since delay can only be added there. The second aims at the middle of the spread, so that
 # the chains that overshot come back while the early subtrees go forward.
-set trim_masters [list $delay_buffer BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L \
-  BUFx4_ASAP7_75t_SL]
+# No regular Vt cell is offered. Chains of them sped up at FF by some 30 ps more than the slices' low Vt tree, so
+# that registers balanced at SS came early at FF.
+set trim_masters [list $delay_buffer BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL]
 set chains [dict create]
 set inserted 0
 set tolerance 3.0
 
-proc balance {pass} {
+proc balance {pass port} {
   global block trim_masters chains tolerance parent depth registers sinks earliest latest base_in base_out cell_delay
-  measure_tree
+  global routed_cells
+  set routed_cells [concat {*}[dict values $chains]]
+  measure_tree $port
   set values [sink_values]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
@@ -372,7 +293,8 @@ proc balance {pass} {
       set target [expr {max($target, [tcl::mathfunc::max {*}$node_sinks] - $reducible)}]
     }
   }
-  utl::report [format "Clock balance pass %d: sinks from %.1f to %.1f ps at SS, target %.1f ps" $pass $low $high $target]
+  utl::report [format "Clock balance pass %d of %s: sinks from %.1f to %.1f ps at SS, target %.1f ps" $pass $port \
+    $low $high $target]
 
   # Delay cells measured once a pass, each ahead of one of the earliest leaves.
   set leaves {}
@@ -490,19 +412,110 @@ proc reroute {before stage} {
   read_parasitics $stage
 }
 
+# The APB clock is balanced alike. Its stock tree reached registers by the south pins through leaves split along
+# the spine, 60 ps after the rest, and the flat skew read 116 ps at SS.
+set balanced_ports [list $clock_port $apb_clock_port]
+proc report_spread {label} {
+  global balanced_ports
+  foreach port $balanced_ports {
+    measure_tree $port
+    set values [sink_values]
+    utl::report [format "Clock balance %s, %s: sinks from %.1f to %.1f ps at SS" $label $port \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   if {$pass > 1} {
     set before [snapshot]
     global_route -start_incremental
   }
-  balance $pass
+  foreach port $balanced_ports {
+    balance $pass $port
+  }
   reroute $before adjust
-  measure_tree
-  set values [sink_values]
-  utl::report [format "Clock balance after pass %d, routed: sinks from %.1f to %.1f ps at SS" $pass \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  report_spread "after pass $pass, routed"
 }
+
+# CLOCK TRIM
+# A delay cell moves a leaf by 20 ps or more, so the routed passes leave leaves up to 10 ps off their target. A
+# clock buffer swapped to another threshold voltage keeps its footprint, pins and wires, so each leaf and tap is
+# trimmed by such swaps along the part of the tree that feeds it alone, with no further routing.
+proc vt_variants {master} {
+  if {![regexp {^(BUF.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+    return {}
+  }
+  set found {}
+  foreach other {L R SL} {
+    if {$other ne $vt && [[ord::get_db] findMaster $stem$other] ne "NULL"} {
+      lappend found $stem$other
+    }
+  }
+  return $found
+}
+
+proc node_value {node} {
+  global registers slices slice_latency
+  set values {}
+  if {[dict exists $registers $node]} {
+    set values [lmap pin [dict get $registers $node] {late $pin}]
+  }
+  if {[dict exists $slices $node]} {
+    set values [concat $values [lmap pin [dict get $slices $node] {expr {[late $pin] + $slice_latency}}]]
+  }
+  return [mean $values]
+}
+
+proc trim {port} {
+  global block registers slices parent children tolerance
+  measure_tree $port
+  set values [sink_values]
+  set target [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  set swaps 0
+  foreach node [lsort -unique [concat [dict keys $registers] [dict keys $slices]]] {
+    if {$node eq ""} continue
+    if {abs($target - [node_value $node]) <= $tolerance} continue
+    set path [list $node]
+    for {set above [dict get $parent $node]} {$above ne ""} {set above [dict get $parent $above]} {
+      if {[llength [dict get $children $above]] != 1 || [dict exists $registers $above] ||
+          [dict exists $slices $above]} break
+      lappend path $above
+    }
+    for {set step 0} {$step < 8} {incr step} {
+      set best [list "" "" [expr {abs($target - [node_value $node])}]]
+      foreach name $path {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        foreach variant [vt_variants $master] {
+          $inst swapMaster [[ord::get_db] findMaster $variant]
+          set error [expr {abs($target - [node_value $node])}]
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          if {$error < [lindex $best 2] - 0.5} {
+            set best [list $name $variant $error]
+          }
+        }
+      }
+      lassign $best name variant error
+      if {$name eq ""} break
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $variant]
+      incr swaps
+      if {$error <= $tolerance} break
+    }
+    set error [expr {[node_value $node] - $target}]
+    if {abs($error) > $tolerance} {
+      utl::report [format "Clock trim of %s: %s stays %+.1f ps off" $port $node $error]
+    }
+  }
+  utl::report [format "Clock trim of %s: target %.1f ps, %d swaps" $port $target $swaps]
+}
+
+foreach port $balanced_ports {
+  trim $port
+}
+report_spread "after the trim"
+write_db $out_dir/adjust.odb
 report_stage adjust
+measure_tree $clock_port
 
 # Arrivals after routing, at the slice clock pins and as each leaf's mean.
 set report [open $out_dir/reports/clock_balance.rpt w]
@@ -514,5 +527,10 @@ dict for {node pins} $slices {
 }
 dict for {node pins} $registers {
   puts $report [format "%-44s %7.1f ps  %d registers" $node [mean [lmap pin $pins {late $pin}]] [llength $pins]]
+}
+measure_tree $apb_clock_port
+dict for {node pins} $registers {
+  puts $report [format "%-44s %7.1f ps  %d registers of %s" $node [mean [lmap pin $pins {late $pin}]] \
+    [llength $pins] $apb_clock_port]
 }
 close $report

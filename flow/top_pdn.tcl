@@ -52,8 +52,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# Each slice brings its supply on M6 straps across its whole width, and the top's M7 straps drop onto them.
-define_pdn_grid -name slices -macro -cells guillemot_slice -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Each slice brings its supply on M6 straps across its whole width, and the top's M7 straps drop onto them. The
+# grid takes no halo round the slices. With the 1.08 um placement halo as grid halo, pdngen cut the core grid's M5
+# straps short of the spine's first row rail, and that rail's cells drew their ground along M1 and M2 alone.
+define_pdn_grid -name slices -macro -cells guillemot_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -96,8 +96,9 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Registers south of the spine (reset synchronizers and status transfer by the south pins) get a branch of their
-# own from the first trunk segment, with its root at their centre. On a column's branch they hung on a 140 um
-# wire.
+# own from the hub, with its root at their centre. On a column's branch they hung on a 140 um wire. Fed from the
+# first trunk segment, they shared only that segment with the slices, so the 5% derate counted on 500 ps of clock
+# path and the flat skew between them and the slices' registers read 118 ps at SS.
 set south_edge [expr {[lindex $tap_y 0] - 7.0}]
 set south_pins {}
 set south_x 0.0
@@ -111,11 +112,10 @@ foreach iterm $register_pins {
   }
 }
 if {[llength $south_pins] > 0} {
-  set trunk_net [[[$block findInst clkbuf_trunk_1] findITerm A] getNet]
   set net [clock_buffer registers_south $tap_buffer [expr {$south_x / [llength $south_pins]}] \
-    [expr {$south_y / [llength $south_pins]}] $trunk_net]
+    [expr {$south_y / [llength $south_pins]}] $hub_net]
   lappend register_nets $net
-  dict set group_roots registers_south [list $trunk_net clkbuf_registers_south/A $net]
+  dict set group_roots registers_south [list $hub_net clkbuf_registers_south/A $net]
   foreach iterm $south_pins {
     $iterm connect $net
   }

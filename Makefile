@@ -148,8 +148,9 @@ $(TOP)/cts.odb: $(TOP)/place.odb $(TOP_DEPS) $(call stamps,flow/cts.tcl flow/top
 $(TOP)/route.odb: $(TOP)/cts.odb $(TOP_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/route.log flow/route.tcl
 
-$(TOP)/adjust.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/top_adjust.tcl flow/top_channels.tcl)
+$(TOP)/adjust.odb: $(TOP)/route.odb $(TOP_DEPS) $(call stamps,flow/top_adjust.tcl flow/top_channels.tcl flow/top_trim.tcl)
 	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/adjust.log flow/top_adjust.tcl
+	LEVEL=top $(OPENROAD_RUN) -log $(TOP)/trim.log flow/top_trim.tcl
 
 $(TOP)/eco.odb: $(TOP)/adjust.odb $(TOP_DEPS) $(call stamps,flow/eco.tcl flow/top_channels.tcl)
 	LEVEL=top ECO_SOURCE=adjust $(OPENROAD_RUN) -log $(TOP)/eco.log flow/eco.tcl

@@ -440,7 +440,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # CLOCK TRIM
 # A delay cell moves a leaf by 20 ps or more, so the routed passes leave leaves up to 10 ps off their target. A
 # clock buffer swapped to another threshold voltage keeps its footprint, pins and wires, so each leaf and tap is
-# trimmed by such swaps along the part of the tree that feeds it alone, with no further routing.
+# trimmed by such swaps along the part of the tree that feeds it alone, with no further routing. Extraction has
+# dropped the router's patches from the database in memory, so the swaps are written out as a list, and
+# flow/top_trim.tcl applies them to the routed database in a session of its own.
+set trim_swaps [dict create]
 proc vt_variants {master} {
   if {![regexp {^(BUF.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
     return {}
@@ -467,7 +470,7 @@ proc node_value {node} {
 }
 
 proc trim {port} {
-  global block registers slices parent children tolerance
+  global block registers slices parent children tolerance trim_swaps
   measure_tree $port
   set values [sink_values]
   set target [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
@@ -498,6 +501,7 @@ proc trim {port} {
       lassign $best name variant error
       if {$name eq ""} break
       [$block findInst $name] swapMaster [[ord::get_db] findMaster $variant]
+      dict set trim_swaps $name $variant
       incr swaps
       if {$error <= $tolerance} break
     }
@@ -513,7 +517,11 @@ foreach port $balanced_ports {
   trim $port
 }
 report_spread "after the trim"
-write_db $out_dir/adjust.odb
+set handle [open $out_dir/clock_trim.txt w]
+dict for {name master} $trim_swaps {
+  puts $handle [list $name $master]
+}
+close $handle
 report_stage adjust
 measure_tree $clock_port
 

@@ -12,6 +12,13 @@ set clock_pin_slew 70.0                     ;# ps at SS, sign-off's 60 ps at TT
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$checkpoint.spef
 }
+
+# SLICE OUTPUTS
+# Flat timing read hold from a slice's output registers up to 5 ps worse than the slice's timing view gives it, so
+# the slices' own delays are derated early by that much more while the ECO repairs hold.
+if {[info exists slice_early_derate]} {
+  set_timing_derate -early -cell_delay $slice_early_derate [get_cells * -filter "ref_name == guillemot_slice"]
+}
 report_stage route_extracted
 
 # CLOCK PIN SLEW

@@ -68,6 +68,7 @@ set early_hold_ports {src_valid src_data* src_sof src_eol pix_line_req pix_frame
 set early_hold 15                   ;# ps, see read_constraints
 set eco_design_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}   ;# for repair_design on routed nets, see the ECO
 set channel_procs flow/top_channels.tcl
+set slice_early_derate 0.90         ;# on the slices' arcs in the ECO, for the hold that flat timing reads
 
 # ROUTING
 set route_top_layer M7

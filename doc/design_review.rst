@@ -46,8 +46,9 @@ First review
      - high
      - Skew is budgeted as the flat derated figure: 30 ps in a slice, 25 ps between slice pins, top registers in the
        slices' arrival window on branches delayed by the slice's own pin-to-register latency.
-     - Flat timing run over both levels (`make check-flat-timing`). On the routed layout of run 8 the insertion delay
-       is at most 507.7 ps at SS, and the skew is 92.9 ps at FF but 136.9 ps at SS, which stays open
+     - Flat timing run over both levels (`make check-flat-timing`). On the routed layout of run 12 the insertion delay
+       is at most 544.3 ps at SS, and the skew over both levels is 99.0 ps at SS and 83.3 ps at FF. The 30 ps inside
+       a slice is missed (57.8 ps at SS) and stays open
    * - R5
      - An APB reset alone changes `cfg_*` under a running slice, and a disable cuts a line short.
      - medium

@@ -139,6 +139,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - not run
      - Top closure
+   * - 12
+     - top, run 10's placement, tree from the hub, APB balance, clock trim
+     - routed, adjusted, trimmed, two ECO rounds, signed off
+     - 12,904
+     - 1,826.7
+     - +1.0
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - Top sign-off
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

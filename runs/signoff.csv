@@ -1,18 +1,18 @@
 name,figure,value
 guillemot,bench_gpixel_per_s,2.2419
-guillemot,cell_area_um2,1816.48
+guillemot,cell_area_um2,1827.71
 guillemot,core_area_um2,171955
 guillemot,die_area_um2,173861
 guillemot,excepted_endpoints,2232
 guillemot,exceptions,14
-guillemot,hold_slack_ns,0.002238
+guillemot,hold_slack_ns,0.004379
 guillemot,max_delays_ns,10.889
 guillemot,period_ns,0.889
-guillemot,power_mw,407.608
-guillemot,setup_slack_ns,0.004684
+guillemot,power_mw,407.635
+guillemot,setup_slack_ns,0.002557
 guillemot,synth_cells,10237
 guillemot,timed_endpoints,12420
-guillemot,wire_length_um,229787
+guillemot,wire_length_um,230114
 guillemot_slice,bench_gpixel_per_s,2.2419
 guillemot_slice,cell_area_um2,4132.37
 guillemot_slice,core_area_um2,17246.9

@@ -199,8 +199,8 @@ second round reached -29.9 ps (TNS -38.8 ps) and +5.3 ps of hold at FF::
 The two misses, read on run 11's extracted ECO result, are `u_slice_0` to `scan_out[3]` (-29.9 ps, against the
 200 ps function-mode budget of a scan port whose chain crosses the block without a register) and the pixel reset
 into the derived clock gate (-8.9 ps). A setup miss of that size is beyond the ECO's Vt swaps and sizing, so run 11
-was stopped before sign-off, and its drop on VSS was not measured. The flow stays at run 10's grid, and the halo change remains the fix to try for the
-VSS drop, with a third ECO round or the setup paths of run 11 read first.
+was stopped before sign-off, and its drop on VSS was not measured then. Its layout read 0.31% on VDD and 0.47% on
+VSS later (`signoff run --only ir`), and run 12 takes the change (Top sign-off).
 
 With the two stale rows removed from signoff/pending, a second whole sign-off of run 10 with `--record` (which wrote
 the top's row of runs/signoff.csv, `build/signoff_try/top_s8`) ended::

@@ -8,31 +8,31 @@ sequencer, the scatter of source columns and the gather of one 80-bit word per c
 
 ![Routed top level: eight slices in two rows, the spine between them](runs/images/top_final.png)
 
-**The design is not signed off.** The slice gives SIGNOFF PASS. The top is routed, ECO'd and streamed, and its
-whole sign-off run leaves one item open, the static drop on VSS. The flat timing run over both levels misses its
-skew limit at SS and FF. RTL is frozen at commit 5be0c1d.
+Both levels give SIGNOFF PASS (slice run 6, top run 12). The flat timing run over both levels meets every
+requirement, the 100 ps skew included, and misses only the plan's 30 ps budget for the skew inside a slice, which
+`make signoff` therefore still reports as a failure. RTL is frozen at commit 5be0c1d.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; ir (VSS drop) open | run 10, 53fc50a |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, bba5ab1 |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
-| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +4.7 ps, hold +2.2 ps | run 10, 53fc50a |
-| pixel clock, flat over both levels | slack >= 0 | setup -2.7 ps at SS; hold +2.4 ps at SS, +1.6 ps at FF | flat run on runs 6 and 10 |
-| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 6 and 10 |
-| insertion delay, both levels | <= 595 ps | 549.2 ps at SS | flat run on runs 6 and 10 |
-| skew, both levels | <= 100 ps | pixel clock 118.3 ps at SS, 106.0 ps at FF; APB clock 115.7 ps at SS (derated, below each pair's common point) | flat run on runs 6 and 10 |
-| skew inside a slice (plan's budget) | <= 30 ps | 57.6 ps at SS, counted below the tap | flat run on runs 6 and 10 |
-| port register skew at SS | <= 44.45 ps | slice 9.3 ps, top within the limit at every corner | runs 6 and 10 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +2.6 ps, hold +5.0 ps (+4.4 ps at SS) | run 12, bba5ab1 |
+| pixel clock, flat over both levels | slack >= 0 | setup +3.5 ps at SS; hold +4.4 ps at SS, +5.0 ps at FF | flat run on runs 6 and 12 |
+| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 6 and 12 |
+| insertion delay, both levels | <= 595 ps | 544.3 ps at SS | flat run on runs 6 and 12 |
+| skew, both levels | <= 100 ps | pixel clock 99.0 ps at SS, 83.3 ps at FF; APB clock 54.1 ps at SS, 45.9 ps at FF (derated, below each pair's common point) | flat run on runs 6 and 12 |
+| skew inside a slice (plan's budget) | <= 30 ps | 57.8 ps at SS, 36.0 ps at FF, counted below the tap | flat run on runs 6 and 12 |
+| port register skew | <= 44.45 ps | slice 9.3 ps; top 34.9 ps at FF, 10.9 ps at SS | runs 6 and 12 |
 | throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 86b7694 |
-| static IR drop | 1.5% a level | slice 0.46%, top 0.90% VDD and 1.83% VSS | runs 6 and 10 |
-| power, workload | | slice 50.4 mW, block 407.6 mW | runs 6 and 10 |
+| static IR drop | 1.5% a level | slice 0.46%, top 0.89% VDD and 1.10% VSS | runs 6 and 12 |
+| power, workload | | slice 50.4 mW, block 407.6 mW | runs 6 and 12 |
 | slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um core | run 6 |
-| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 10 |
-| SLVT share | <= 32% of cells | slice 5.8%, top 2.5% | runs 6 and 10 |
-| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 10 |
+| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 12 |
+| SLVT share | <= 32% of cells | slice 5.8%, top 3.5% | runs 6 and 12 |
+| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 12 |
 | mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 caught, 2 survivors | 86b7694 |
 | slice size | estimate 24,000 cells | 25,513 after synthesis | run 6 |
 
@@ -46,11 +46,13 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   (eleven runs, every word checked), constraints by mode, the flow from synthesis to GDS at both levels with ECO,
   fill and views, the slice's sign-off, and the project's own checks: scan shift through all 36 chains, four-state
   simulation and the floorplan and target checks pass on the final layouts.
-- Open at the top (signoff/pending): static drop 1.83% on VSS against 1.5%, on the spine's first row rail, which
-  the core grid's M5 straps do not reach (runs/, Top closure). VDD passes at 0.90%.
-- Open in flat timing: skew over both levels 118.3 ps at SS and 106.0 ps at FF against 100 ps for the pixel clock
-  and 115.7 ps at SS for the APB clock, setup -2.7 ps at SS into a source register (flat only), and the plan's 30 ps
-  budget inside a slice (57.6 ps).
+- Open in flat timing (signoff/pending): the plan's 30 ps budget for the skew inside a slice (57.8 ps at SS, 36.0 ps
+  at FF). The window registers behind their clock gates arrive up to 30 ps after the slice's ungated branches, and
+  closing it needs the slice's tree rebuilt with its gated branches balanced, then the top again. The skew over
+  both levels passes with 1.0 ps to spare at SS (runs/, Top sign-off).
+- Known weaknesses of the flow: a net that crosses a slice sideways, between two channels, gets no channel buffer in
+  the ECO, and repair_design buffers it beside its driver. Run 11's layout had one at 409 ps of slew; run 12 has
+  none.
 - Known weaknesses: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
   reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on

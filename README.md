@@ -44,16 +44,17 @@ behind them. The SRAM timing views are typical only, so every figure that includ
 
 - Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3, frozen at 5be0c1d), the bench
   (eleven runs, every word checked), constraints by mode, the flow from synthesis to GDS at both levels with ECO,
-  fill and views, the slice's sign-off, and the project's own checks: scan shift through all 36 chains, four-state
-  simulation and the floorplan and target checks pass on the final layouts.
+  fill and views, the sign-off of both levels, flat timing over both levels against every requirement, and the
+  project's own checks: scan shift through all 36 chains, four-state simulation and the floorplan and target checks
+  pass on the final layouts.
 - Open in flat timing (signoff/pending): the plan's 30 ps budget for the skew inside a slice (57.8 ps at SS, 36.0 ps
   at FF). The window registers behind their clock gates arrive up to 30 ps after the slice's ungated branches, and
   closing it needs the slice's tree rebuilt with its gated branches balanced, then the top again. The skew over
   both levels passes with 1.0 ps to spare at SS (runs/, Top sign-off).
 - Known weaknesses of the flow: a net that crosses a slice sideways, between two channels, gets no channel buffer in
   the ECO, and repair_design buffers it beside its driver. Run 11's layout had one at 409 ps of slew; run 12 has
-  none.
-- Known weaknesses: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
+  none. The pixel clock's flat skew has 1.0 ps of margin at SS, so a top rebuilt with other routing can miss it.
+- Known weaknesses of the design: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
   reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on
   the word store); the reasons are in runs/ (Slice rebuild at RTL freeze).

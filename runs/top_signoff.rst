@@ -49,7 +49,7 @@ The changes, all in the top's clock tree and adjust stages:
 
 - the registers by the south pins branch from the hub, like every other branch, so that all pairs share the trunk
   and hub (the common spread there is 15 ps at SS),
-- delay cells are BUFx2 LVT, and the balance offers no RVT cell,
+- delay cells are BUFx2 LVT, and the balance adds no RVT cell (the trim below may still swap a buffer to RVT),
 - the slice's latency in the balance is derated by the SDC's late 1.05 like every other arrival (168 ps),
 - the APB clock is balanced in the same two routed passes,
 - a trim then swaps the threshold voltage of clock buffers on the part of the tree that feeds one leaf or tap

@@ -40,7 +40,7 @@ SLICE_DEPS = $(call stamps,flow/kit.tcl flow/load.tcl flow/slice.cfg.tcl \
 SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(SLICE)/guillemot_slice_typical.lib \
 	$(SLICE)/guillemot_slice_fast.lib
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-final \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-trim slice-eco slice-final \
 	slice-gds slice-views slice-abstract slice-image
 
 slice-synth: $(SLICE)/synth.v
@@ -50,6 +50,7 @@ slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/place.odb
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
+slice-trim: $(SLICE)/trim.odb
 slice-eco: $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.odb
 slice-gds: $(SLICE)/final.gds
@@ -80,8 +81,11 @@ $(SLICE)/cts.odb: $(SLICE)/place.odb $(SLICE_DEPS) $(call stamps,flow/cts.tcl fl
 $(SLICE)/route.odb: $(SLICE)/cts.odb $(SLICE_DEPS) $(call stamps,flow/route.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/route.log flow/route.tcl
 
-$(SLICE)/eco.odb: $(SLICE)/route.odb $(SLICE_DEPS) $(call stamps,flow/eco.tcl)
-	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/eco.log flow/eco.tcl
+$(SLICE)/trim.odb: $(SLICE)/route.odb $(SLICE_DEPS) $(call stamps,flow/slice_trim.tcl)
+	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/trim.log flow/slice_trim.tcl
+
+$(SLICE)/eco.odb: $(SLICE)/trim.odb $(SLICE_DEPS) $(call stamps,flow/eco.tcl)
+	LEVEL=slice ECO_SOURCE=trim $(OPENROAD_RUN) -log $(SLICE)/eco.log flow/eco.tcl
 
 $(SLICE)/final.odb: $(SLICE)/eco.odb $(SLICE_DEPS) $(call stamps,flow/fill.tcl)
 	LEVEL=slice $(OPENROAD_RUN) -log $(SLICE)/fill.log flow/fill.tcl

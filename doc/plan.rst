@@ -329,8 +329,8 @@ block clock pin to every flop and SRAM clock pin is at most 595 ps, and the skew
 The top's own registers hang on branches of their own from the H-tree: those of the inner columns from the hub's
 wires, those of the outer columns from the branch buffers, the clock gates' from the hub, and the registers by the
 south pins from the hub too. Every branch therefore shares the trunk and hub with the slices, and the 5% derate of
-the flat skew counts only below the hub. Delay cells are low Vt buffers (BUFx2 LVT), like the slices' tree, so that
-a branch balanced at SS stays balanced at FF.
+the flat skew counts only below the hub. Delay cells are low Vt buffers (BUFx2 LVT), so that a branch balanced at SS
+stays near balance at FF.
 
 The top's tree is first balanced on placement estimates, which put the slice clock pins up to 30 ps away from their
 extracted arrival and spread the top's registers over 70 ps at SS. After routing, both clock trees are balanced
@@ -343,6 +343,19 @@ that remains. The chains are built from delay cells measured in place and correc
 insertion, and the routed result still moves by 10 to 25 ps a chain. A trim then swaps the threshold voltage of
 clock buffers on the part of the tree that feeds a single leaf or tap, which keeps every footprint and wire, so it
 needs no further routing.
+
+Inside a slice the register tree comes from the tree builder, on SLVT buffers, since the 5% derate of the flat skew
+grows with the latency below the last buffer that two clock pins share. Each SRAM clock pin gets a leaf buffer of
+its own beside the pin, fed from the net of the nearest leaf buffer. The tree builder clocks the six clock gates (three
+window rows, three coefficient lanes) from a tree of their own beside the register tree, so a gated and an ungated
+register share no buffer and the derate counts over their whole latency. The gates are therefore taken off that tree
+and hung on the register tree: each is tried on every net of it with at least an eighth of the registers below, on
+the net and behind a buffer of its own, and stays where its registers' mean arrival on placement estimates comes
+nearest that of the ungated registers. The window rows, with two buffer levels below their gates, go on the tree's
+root net behind a buffer; the coefficient lanes on its first branching net. After routing, a trim swaps clock buffers
+to slower threshold voltages, from the root down, so that the middle of each subtree's arrivals at SS comes nearest
+the middle of all arrivals; it keeps every footprint and wire. The slice's budget is 30 ps, counted as flat timing
+counts it, with the derate below the last shared buffer.
 
 Both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain, whose flops reset
 asynchronously. All other logic resets synchronously, because ASAP7 scan flops have no asynchronous reset. The slices

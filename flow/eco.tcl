@@ -1,5 +1,5 @@
-# The top starts from its adjusted routing (clock balance and channel buffers), a slice from its routing.
-set checkpoint [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+# The top starts from its adjusted routing (clock balance and channel buffers), a slice from its trimmed routing.
+set checkpoint $::env(ECO_SOURCE)
 source flow/load.tcl
 set eco_slew_margin [expr {[info exists slew_margin] ? $slew_margin : 0}]
 set_dont_use [get_lib_cells $dont_use_cells]

@@ -42,9 +42,10 @@ set scan_chains {clk_pix {0 1 2 3}}  ;# clock domain and its scan_in, scan_out b
 # CLOCK TREE
 set clock_port clk_pix
 set clock_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# SLVT, since the 5% derate inside the slice grows with its latency; flow/slice_trim.tcl slows early branches.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cluster_size 20
 set cluster_diameter 30             ;# um
 set setup_margin 0                  ;# ps

@@ -58,6 +58,83 @@ proc move_far_leaves {} {
   utl::report "Clock leaves moved: $moved"
 }
 
+# LONG ROUTES
+# A net between two channels runs round a slice on the lower metals, and run 13's ECO left one such net with
+# 135 um of M2 in the south margin (8.1 kOhm) behind a BUFx4f, 527 ps of slew at its load and a 90 ps setup miss:
+# repair_design puts its buffer beside the driver, which leaves the wire as it was. A two-pin net whose wire adds
+# more than 250 ps of slew on extracted parasitics therefore gets a buffer at the middle of its route, on the
+# route's own points, which lie outside the slices and so beside rows.
+proc wire_segments {net} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op == 0 || $op == 1 || $op == 2} {
+      set last ""
+    }
+    if {$op == 4 || $op == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        lappend segments [list $last $point]
+      }
+      set last $point
+    }
+  }
+  return $segments
+}
+
+proc route_middle {net driver load} {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  set best ""
+  set step [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach segment [wire_segments $net] {
+    lassign $segment from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set at 0} {$at <= $length} {incr at $step} {
+      set fraction [expr {$length ? double($at) / $length : 0.0}]
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set balance [expr {abs((abs($x - $driver_x) + abs($y - $driver_y)) - (abs($x - $load_x) + abs($y - $load_y)))}]
+      if {$best eq "" || $balance < [lindex $best 0]} {
+        set best [list $balance $x $y]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set long_route_buffer BUFx12f_ASAP7_75t_L
+proc long_route_buffers {prefix} {
+  global block long_route_buffer
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$load eq "" || [[[$driver getInst] getMaster] isBlock] || [[[$load getInst] getMaster] isBlock]} continue
+    set rise [expr {[get_property [get_pins [pin_name $load]] slew_max] - \
+      [get_property [get_pins [pin_name $driver]] slew_max]}]
+    if {$rise <= 250.0} continue
+    lassign [route_middle $net $driver $load] x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $long_route_buffer \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name ${prefix}_$count \
+      -net_name ${prefix}_net_$count
+    utl::report [format "Long route %s: %.0f ps of slew on its wire, buffer at %.1f %.1f" [$net getName] $rise \
+      [expr {$x / $micron}] [expr {$y / $micron}]]
+    incr count
+  }
+  utl::report "Long route buffers: $count"
+}
+
 # A further round runs only where the extracted result of the last one still misses setup, hold, slew or load.
 # In the top, leaves that the clock balance matched at SS stand up to 50 ps apart at FF, and there the first
 # round's hold repair on global routes fell 9 ps short.
@@ -93,6 +170,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # channel instead, on extracted slews.
   if {[info exists channel_procs]} {
     channel_buffers eco_channel_$round [expr {1.0 - $eco_slew_margin / 100.0}]
+    long_route_buffers eco_long_$round
   }
 
   # A net that repair_design makes has no parasitics until it is routed and extracted, so the buffer chosen for

@@ -63,7 +63,8 @@ proc move_far_leaves {} {
 # 135 um of M2 in the south margin (8.1 kOhm) behind a BUFx4f, 527 ps of slew at its load and a 90 ps setup miss:
 # repair_design puts its buffer beside the driver, which leaves the wire as it was. A two-pin net whose wire adds
 # more than 250 ps of slew on extracted parasitics therefore gets a buffer at the middle of its route, on the
-# route's own points, which lie outside the slices and so beside rows.
+# route's own points, which lie outside the slices and so beside rows. A slice pin counts as a load: the second ECO
+# of run 13 left 150 um of channel between a BUFx5 and a slice's scan input, which flat timing read 18.6 ps short.
 proc wire_segments {net} {
   set segments {}
   set decoder [odb::dbWireDecoder]
@@ -119,7 +120,7 @@ proc long_route_buffers {prefix} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    if {$load eq "" || [[[$driver getInst] getMaster] isBlock] || [[[$load getInst] getMaster] isBlock]} continue
+    if {$load eq "" || [[[$driver getInst] getMaster] isBlock]} continue
     set rise [expr {[get_property [get_pins [pin_name $load]] slew_max] - \
       [get_property [get_pins [pin_name $driver]] slew_max]}]
     if {$rise <= 250.0} continue

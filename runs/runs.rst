@@ -150,6 +150,28 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (sign-off)
      - Top sign-off
+   * - 13
+     - slice, run 6's placement, clock gates on the register tree, SLVT tree, clock trim
+     - routed, trimmed, ECO, GDS, signed off
+     - 30,646
+     - 4,144.2
+     - +9.8
+     - 0.0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - Slice clock balance
+   * - 13
+     - top, from the floorplan on run 13's slice, long routes buffered in the ECO
+     - routed, adjusted, trimmed, two ECO rounds, signed off
+     - 12,971
+     - 1,833.8
+     - +7.1
+     - 0.0
+     - +4.8 (FF)
+     - 0
+     - 0 (sign-off)
+     - Slice clock balance
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

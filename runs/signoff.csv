@@ -1,28 +1,28 @@
 name,figure,value
 guillemot,bench_gpixel_per_s,2.2419
-guillemot,cell_area_um2,1827.71
+guillemot,cell_area_um2,1834.79
 guillemot,core_area_um2,171955
 guillemot,die_area_um2,173861
 guillemot,excepted_endpoints,2232
 guillemot,exceptions,14
-guillemot,hold_slack_ns,0.004379
+guillemot,hold_slack_ns,0.004797
 guillemot,max_delays_ns,10.889
 guillemot,period_ns,0.889
-guillemot,power_mw,407.635
-guillemot,setup_slack_ns,0.002557
+guillemot,power_mw,408.561
+guillemot,setup_slack_ns,0.007105
 guillemot,synth_cells,10237
 guillemot,timed_endpoints,12420
-guillemot,wire_length_um,230114
+guillemot,wire_length_um,229963
 guillemot_slice,bench_gpixel_per_s,2.2419
-guillemot_slice,cell_area_um2,4132.37
+guillemot_slice,cell_area_um2,4147.72
 guillemot_slice,core_area_um2,17246.9
 guillemot_slice,die_area_um2,17818.9
 guillemot_slice,excepted_endpoints,0
 guillemot_slice,exceptions,4
-guillemot_slice,hold_slack_ns,0.0035
+guillemot_slice,hold_slack_ns,0.007424
 guillemot_slice,period_ns,0.889
-guillemot_slice,power_mw,50.3767
-guillemot_slice,setup_slack_ns,0.001332
-guillemot_slice,synth_cells,25605
-guillemot_slice,timed_endpoints,15814
-guillemot_slice,wire_length_um,152337
+guillemot_slice,power_mw,50.5193
+guillemot_slice,setup_slack_ns,0.00976
+guillemot_slice,synth_cells,25513
+guillemot_slice,timed_endpoints,15768
+guillemot_slice,wire_length_um,154128

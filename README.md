@@ -8,33 +8,34 @@ sequencer, the scatter of source columns and the gather of one 80-bit word per c
 
 ![Routed top level: eight slices in two rows, the spine between them](runs/images/top_final.png)
 
-Both levels give SIGNOFF PASS (slice run 6, top run 12). The flat timing run over both levels meets every
-requirement, the 100 ps skew included, and misses only the plan's 30 ps budget for the skew inside a slice, which
-`make signoff` therefore still reports as a failure. RTL is frozen at commit 5be0c1d.
+Both levels give SIGNOFF PASS (run 13, slice and top). The flat timing run over both levels meets the 100 ps skew
+(85.0 ps at SS), the 595 ps insertion delay and every bank-to-window path. It misses the plan's 30 ps budget for the
+skew inside a slice (32.3 ps at SS) and, by 1.7 ps, setup on one input path whose budget it counts from a later
+reference than the top does, so `make signoff` still reports both as failures. RTL is frozen at commit 5be0c1d.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 6, 5be0c1d |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, bba5ab1 |
-| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +3.5 ps, hold +10.0 ps | run 6 |
-| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +2.6 ps, hold +5.0 ps (+4.4 ps at SS) | run 12, bba5ab1 |
-| pixel clock, flat over both levels | slack >= 0 | setup +3.5 ps at SS; hold +4.4 ps at SS, +5.0 ps at FF | flat run on runs 6 and 12 |
-| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 6 and 12 |
-| insertion delay, both levels | <= 595 ps | 544.3 ps at SS | flat run on runs 6 and 12 |
-| skew, both levels | <= 100 ps | pixel clock 99.0 ps at SS, 83.3 ps at FF; APB clock 54.1 ps at SS, 45.9 ps at FF (derated, below each pair's common point) | flat run on runs 6 and 12 |
-| skew inside a slice (plan's budget) | <= 30 ps | 57.8 ps at SS, 36.0 ps at FF, counted below the tap | flat run on runs 6 and 12 |
-| port register skew | <= 44.45 ps | slice 9.3 ps; top 34.9 ps at FF, 10.9 ps at SS | runs 6 and 12 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 13, d185927 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 13, 0829218 |
+| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.8 ps, hold +7.4 ps | run 13 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +7.1 ps, hold +4.8 ps (+8.7 ps at SS) | run 13, 0829218 |
+| pixel clock, flat over both levels | slack >= 0 | setup -1.7 ps at SS (one input path, see Closed and open); hold +8.7 ps at SS, +4.8 ps at FF | flat run on run 13 |
+| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on run 13 |
+| insertion delay, both levels | <= 595 ps | 578.8 ps at SS | flat run on run 13 |
+| skew, both levels | <= 100 ps | pixel clock 85.0 ps at SS, 74.3 ps at FF; APB clock 50.8 ps at SS, 57.3 ps at FF (derated, below each pair's common point) | flat run on run 13 |
+| skew inside a slice (plan's budget) | <= 30 ps | 32.3 ps at SS, 30.3 ps at FF in function mode; 28.6 and 25.8 ps in shift mode | flat run on run 13 |
+| port register skew | <= 44.45 ps | slice 5.5 ps; top 27.6 ps | run 13 |
 | throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload`, 86b7694 |
-| static IR drop | 1.5% a level | slice 0.46%, top 0.89% VDD and 1.10% VSS | runs 6 and 12 |
-| power, workload | | slice 50.4 mW, block 407.6 mW | runs 6 and 12 |
-| slice starting utilization | 53%, near square | 52.5%, 130.9 x 131.8 um core | run 6 |
-| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 12 |
-| SLVT share | <= 32% of cells | slice 5.8%, top 3.5% | runs 6 and 12 |
-| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 12 |
+| static IR drop | 1.5% a level | slice 0.51%, top 0.90% VDD and 1.10% VSS | run 13 |
+| power, workload | | slice 50.5 mW, block 408.6 mW | run 13 |
+| slice starting utilization | 53%, near square | 52.4%, 130.9 x 131.8 um core | run 13 |
+| block outline | 2:1, channels <= 12 um | 589.68 x 294.84 um, 11.66 um channels | run 13 |
+| SLVT share | <= 32% of cells | slice 6.6%, top 3.7%, block 6.5% | run 13 |
+| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 13 |
 | mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 caught, 2 survivors | 86b7694 |
-| slice size | estimate 24,000 cells | 25,513 after synthesis | run 6 |
+| slice size | estimate 24,000 cells | 25,513 after synthesis | run 13 |
 
 Figures come from `signoff run` unless marked as the flow's or the flat run's; the records in runs/ give the lines
 behind them. The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a
@@ -44,16 +45,19 @@ behind them. The SRAM timing views are typical only, so every figure that includ
 
 - Closed: specification and model, RTL at full size for both levels (`VTAPS` = 3, frozen at 5be0c1d), the bench
   (eleven runs, every word checked), constraints by mode, the flow from synthesis to GDS at both levels with ECO,
-  fill and views, the sign-off of both levels, flat timing over both levels against every requirement, and the
+  fill and views, the sign-off of both levels, flat timing over both levels (skew, insertion delay and every
+  bank-to-window path met), and the
   project's own checks: scan shift through all 36 chains, four-state simulation and the floorplan and target checks
   pass on the final layouts.
-- Open in flat timing (signoff/pending): the plan's 30 ps budget for the skew inside a slice (57.8 ps at SS, 36.0 ps
-  at FF). The window registers behind their clock gates arrive up to 30 ps after the slice's ungated branches, and
-  closing it needs the slice's tree rebuilt with its gated branches balanced, then the top again. The skew over
-  both levels passes with 1.0 ps to spare at SS (runs/, Top sign-off).
-- Known weaknesses of the flow: a net that crosses a slice sideways, between two channels, gets no channel buffer in
-  the ECO, and repair_design buffers it beside its driver. Run 11's layout had one at 409 ps of slew; run 12 has
-  none. The pixel clock's flat skew has 1.0 ps of margin at SS, so a top rebuilt with other routing can miss it.
+- Open in flat timing (signoff/pending): the plan's 30 ps budget for the skew inside a slice (32.3 ps at SS and
+  30.3 ps at FF in function mode, from 57.8 ps before run 13). The derate below the slice tree's first branching
+  is about 20 ps of it alone, and the clock pins still spread over 12.2 ps at SS (runs/, Slice clock balance). Flat
+  setup misses by 1.7 ps at SS from `src_sof` to `u_source.next_kept`: the flat run counts the 400 ps input budget
+  from the mean clock arrival over every clock pin of both levels (571.1 ps), 9.2 ps after the mean over the top's
+  own registers, from which the top's sign-off counts it and passes that path at +7.6 ps.
+- Known weaknesses of the flow: the ECO buffers a long route at its middle only for two-pin nets; a net with more
+  loads that runs round a slice keeps repair_design's buffer beside its driver. Both clock trims balance at SS only,
+  so the clock pins inside a slice spread wider at FF (19.5 ps) than at SS (12.2 ps).
 - Known weaknesses of the design: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
   reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on

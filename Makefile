@@ -41,7 +41,7 @@ SLICE_VIEWS = $(SLICE)/guillemot_slice.lef $(SLICE)/guillemot_slice_slow.lib $(S
 	$(SLICE)/guillemot_slice_fast.lib
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-trim slice-eco slice-final \
-	slice-gds slice-views slice-abstract slice-image
+	slice-gds slice-views slice-abstract slice-image slice-picture
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -57,6 +57,7 @@ slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
 slice-image: $(SLICE)/place.png $(SLICE)/final.png
+slice-picture: $(SLICE)/picture.png
 
 $(SLICE)/synth.v: $(call stamps,flow/synth.tcl flow/kit.tcl flow/slice.cfg.tcl $(SLICE_RTL))
 	mkdir -p $(SLICE)
@@ -104,6 +105,10 @@ $(SLICE)/place.png: $(SLICE)/place.odb $(call stamps,flow/image.tcl)
 $(SLICE)/final.png: $(SLICE)/final.odb $(call stamps,flow/image.tcl)
 	LEVEL=slice STAGE=final $(IMAGE_RUN) flow/image.tcl
 
+# The README's picture is drawn from the GDS, with the macros' outlines from their LEF.
+$(SLICE)/picture.png: $(SLICE)/final.gds $(call stamps,flow/picture.py)
+	$(PYTHON_EXE) flow/picture.py slice $< $@
+
 clean-slice:
 	rm -rf $(SLICE)
 
@@ -114,7 +119,7 @@ TOP_DEPS = $(call stamps,flow/kit.tcl flow/load.tcl flow/top.cfg.tcl \
 	constraints/guillemot.func.sdc constraints/guillemot.shift.sdc constraints/clock_reference.tcl) $(SLICE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-adjust top-eco top-final top-gds \
-	top-image
+	top-image top-picture
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -128,6 +133,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-image: $(TOP)/place.png $(TOP)/final.png
+top-picture: $(TOP)/picture.png
 
 $(TOP)/synth.v: $(call stamps,flow/synth.tcl flow/kit.tcl flow/top.cfg.tcl $(TOP_RTL))
 	mkdir -p $(TOP)
@@ -170,6 +176,9 @@ $(TOP)/place.png: $(TOP)/place.odb $(call stamps,flow/image.tcl)
 
 $(TOP)/final.png: $(TOP)/final.odb $(call stamps,flow/image.tcl)
 	LEVEL=top STAGE=final $(IMAGE_RUN) flow/image.tcl
+
+$(TOP)/picture.png: $(TOP)/final.gds $(call stamps,flow/picture.py)
+	$(PYTHON_EXE) flow/picture.py top $< $@
 
 TOP_VIEWS = $(TOP)/guillemot.lef $(TOP)/guillemot_slow.lib $(TOP)/guillemot_typical.lib $(TOP)/guillemot_fast.lib
 
@@ -218,4 +227,5 @@ $(HANDOFF)/FILES.txt: $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(SLICE)/final.gds
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/handoff.log flow/handoff.tcl
 
 include ci.mk
+include eco/eco.mk
 include scripts/checks.mk

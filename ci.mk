@@ -2,15 +2,19 @@
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-function ci-slice-function ci-early ci-checks
+.PHONY: ci ci-function ci-slice-function ci-eco-function ci-early ci-checks
 
-ci: ci-function ci-slice-function ci-flow ci-checks ci-early
+ci: ci-function ci-slice-function ci-eco-function ci-flow ci-checks ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/guillemot
 
 ci-slice-function:
 	$(SIGNOFF) run signoff/guillemot_slice.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_slice
+
+# Release 1.1 is judged on the patched copy of the sources.
+ci-eco-function: eco-source
+	$(SIGNOFF) run signoff/guillemot_eco.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_eco
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan LEVEL=slice
@@ -31,10 +35,10 @@ signoff: layout
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Layout pictures for runs/, scaled down from the flow's own pictures
-images: slice-image top-image
+# Layout pictures for runs/: placement scaled down from the flow's own pictures, final layouts drawn from the GDS
+images: slice-image top-image slice-picture top-picture
 	mkdir -p runs/images
 	convert $(BUILD_DIR)/slice/place.png -resize 600x600 -colors 64 runs/images/slice_place.png
-	convert $(BUILD_DIR)/slice/final.png -resize 600x600 -colors 64 runs/images/slice_final.png
+	cp $(BUILD_DIR)/slice/picture.png runs/images/slice_final.png
 	convert $(BUILD_DIR)/top/place.png -resize 900x450 -colors 64 runs/images/top_place.png
-	convert $(BUILD_DIR)/top/final.png -resize 900x450 -colors 64 runs/images/top_final.png
+	cp $(BUILD_DIR)/top/picture.png runs/images/top_final.png

@@ -186,14 +186,28 @@ Timing of bursts:
   lines that it needs are not yet in the banks. Such a line counts one underrun in `LINE_COUNTS` and starts as soon as
   both conditions are met, at most 128 cycles after the last pixel of its newest source line is taken.
 - Requests that arrive during a burst, or while an earlier request waits, are queued and served in order. At most 15
-  requests can wait; a further one is lost.
-- A frame request abandons every queued line and every unsent line of the current frame 40 cycles before it is due,
-  and sets the banks to wait for line 0 of a source frame. Output line 0 of the new frame is served next. Source lines
-  already in the tap rows are not reused across a frame request, but a complete line 0 that waits in the fill bank is
-  taken, so a source that runs ahead lets line 0 start in its due cycle. The line waiting in the fill bank can
-  therefore be taken or discarded, and `src_ready` rise, from 40 cycles before the frame request is due, and a frame
-  request that stops the scaler does so from then on.
-- Once all `OUT_SIZE.height` lines of a frame are sent, further line requests are discarded until a frame request.
+  requests can wait; a further one is lost. From release 1.1 every lost request is counted in `LOST_REQUESTS`.
+- A frame request abandons every queued line of the current frame 40 cycles before it is due (the exact cycles are
+  given below), and sets the banks to wait for line 0 of a source frame. Output line 0 of the new frame is served
+  next. Source lines already in the tap rows are not reused across a frame request, but a complete line 0 that waits
+  in the fill bank is taken, so a source that runs ahead lets line 0 start in its due cycle. The line waiting in the
+  fill bank can therefore be taken or discarded, and `src_ready` rise, from 40 cycles before the frame request is
+  due, and a frame request that stops the scaler does so from then on.
+- Once requests for all `OUT_SIZE.height` lines of a frame have joined the queue, further line requests are discarded
+  until a frame request.
+
+The block takes each request 24 cycles before it is due, and decides each burst 24 cycles before the burst starts. A
+taken request joins the end of the queue and claims the next line of the frame, and a burst takes the oldest request
+from the queue. A request is lost when it finds 15 requests waiting as it is taken, even if a burst leaves the queue
+in the same cycle. A lost request claims no line. A request taken while no frame runs, or after requests for all
+`OUT_SIZE.height` lines of the frame have joined the queue, is discarded and never counted as lost.
+
+A frame request acts on the queue 40 cycles before it is due, 16 cycles before the block takes the frame request
+itself. A burst that starts up to 17 cycles before the frame request is due has been decided by then and is sent in
+full. Every other queued line is abandoned, and so is a request taken in the same cycle (a request due 16 cycles
+before the frame request), which is not counted as lost. The panel interface must leave at least 40 cycles between a
+line request and a following frame request. With a shorter gap, the lines and counts up to the next frame request are
+not specified.
 
 The fastest pace is one line every 3856 cycles, or 7680 panel pixels per 3856 x 0.889 ns, which is 2.24 Gpixel/s.
 
@@ -269,6 +283,10 @@ access phase, and a refused transfer has no effect. Reads never wait on the pixe
      - `COEF_DATA`
      - wo, locked
      - [31:0] four coefficients of one lane; reads as 0
+   * - 0x028
+     - `LOST_REQUESTS`
+     - ro
+     - [15:0] line requests lost to a full queue (release 1.1)
    * - 0x040 + 16k
      - `SLICE_FIRST` k
      - rw, locked
@@ -284,7 +302,8 @@ access phase, and a refused transfer has no effect. Reads never wait on the pixe
        fraction bits
 
 Every register resets to 0. Unused bits read as 0. k runs from 0 to 7. Reads and writes of any other offset get
-`apb_pslverr`, and so do writes to `STATUS` and `LINE_COUNTS`.
+`apb_pslverr`, and so do writes to `STATUS`, `LINE_COUNTS` and `LOST_REQUESTS`. In release 1.0 the offset 0x028 is
+not a register, so every access to it gets `apb_pslverr`.
 
 `STATUS.running` is high while the pixel domain is armed or running. `STATUS.locked` is high when a write to a
 register marked locked would be refused. It is high while `CONTROL.enable` is set, for 4 `clk_apb` cycles after it is
@@ -295,9 +314,11 @@ domain has completed, which takes at most 8 `clk_apb` cycles while the pixel dom
 A write to a locked register while `STATUS.locked` is high gets `apb_pslverr` and has no effect. A write to `COEF_DATA`
 while `STATUS.coef_busy` is high also gets `apb_pslverr` and has no effect. Writes to `CONTROL` are always taken.
 
-`LINE_COUNTS` is a copy of counters in the pixel domain, brought over by a free-running handshake. A count reaches the
-register within 40 `clk_apb` cycles. Both counters are cleared when the scaler is armed and saturate at 65535. During
-a pixel domain reset the register holds the last values brought over.
+`LINE_COUNTS` and `LOST_REQUESTS` are copies of counters in the pixel domain, brought over together by a free-running
+handshake. A count reaches its register within 40 `clk_apb` cycles. The three counters are cleared when the scaler is
+armed and by a pixel reset, and saturate at 65535. During a pixel domain reset both registers hold the last values
+brought over, and they still hold them in the first 2 `clk_apb` cycles after `rst_pix_n` rises. The cleared counts
+reach them within 40 `clk_apb` cycles after that.
 
 Coefficient table
 -----------------

@@ -27,12 +27,17 @@ ci-early: ci-flow top-synth
 # SIGN-OFF
 .PHONY: signoff images
 
-# Every level and every check runs, and the target fails at the end if any of them failed.
-signoff: layout
+# Every level of both releases and every check runs, and the target fails at the end if any of them failed.
+# Release 1.1's ECO starts from release 1.0's routed top, and its own checks read the changed top with the released
+# slices, through the link in its build folder.
+signoff: layout eco-layout
 	status=0; \
 	$(SIGNOFF) run signoff/guillemot_slice.toml -j 8 || status=1; \
 	$(SIGNOFF) run signoff/guillemot.toml -j 8 || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) check-floorplan LEVEL=top || status=1; \
+	$(SIGNOFF) run signoff/guillemot_eco.toml -j 8 || status=1; \
+	$(MAKE) -k checks LEVEL=top BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SOURCE)/rtl || status=1; \
 	exit $$status
 
 # Layout pictures for runs/: placement scaled down from the flow's own pictures, final layouts drawn from the GDS

@@ -11,7 +11,7 @@ sources=(
   tests/cases/fourstate_tb.sv
   tests/cases/fakeram_256x64.sv
   tests/cases/fakeram_256x128.sv
-  rtl/*.sv
+  "${RTL_DIR:-rtl}"/*.sv
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 )

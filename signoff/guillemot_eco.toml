@@ -103,3 +103,37 @@ reason = ""
 [[goal]]
 figure = "cells_added"
 max = 1350
+
+# FAULTS
+# Each changed line of the register's logic, broken on its own in the patched copy, must fail the bench.
+[[fault]]
+patch = "tests/cases/eco_lost_any_queue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_hold_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_no_increment.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_no_saturation.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_past_frame.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_read_mux.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_lost_writable.patch"
+fails = "bench"

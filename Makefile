@@ -205,7 +205,12 @@ TOP_HANDOFF_SDC = $(call handoff_sdc,guillemot)
 HANDOFF_SDC_DEPS = $(call stamps,flow/handoff_sdc.tcl $(wildcard constraints/*.tcl))
 
 .PHONY: handoff handoff-sdc flat-netlist
+# RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's.
+ifeq ($(RELEASE),1.1)
+handoff: eco-handoff
+else
 handoff: $(HANDOFF)/FILES.txt
+endif
 handoff-sdc: $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
 flat-netlist: $(FLAT)/guillemot.v
 

@@ -8,13 +8,16 @@ ECO_PATCH = eco/release_1_1.patch
 ECO_RUN = BUILD_DIR=$(ECO) LEVEL=top $(OPENROAD_RUN)
 ECO_DEPS = $(TOP_DEPS) $(call stamps,flow/top_channels.tcl)
 
-.PHONY: eco-source eco-synth eco-cones eco-patch eco-repair eco-final eco-gds eco-views eco-picture eco-layout
+.PHONY: eco-source eco-synth eco-cones eco-patch eco-patch-route eco-repair eco-route eco-final eco-gds eco-views eco-picture \
+	eco-layout
 
 eco-source: $(ECO_SOURCE)/applied
 eco-synth: $(ECO_TOP)/synth.v
 eco-cones: $(ECO_TOP)/cones.tcl
 eco-patch: $(ECO_TOP)/patch.odb
-eco-repair: $(ECO_TOP)/eco.odb
+eco-patch-route: $(ECO_TOP)/patch_routed.odb
+eco-repair: $(ECO_TOP)/repair.odb
+eco-route: $(ECO_TOP)/eco.odb
 eco-final: $(ECO_TOP)/final.odb
 eco-gds: $(ECO_TOP)/final.gds
 eco-views: $(ECO_TOP)/guillemot.lef
@@ -37,14 +40,23 @@ $(ECO_TOP)/synth.v: $(ECO_SOURCE)/applied $(call stamps,flow/synth.tcl flow/kit.
 $(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(ECO_DEPS) $(call stamps,flow/eco_cones.tcl)
 	RELEASED_NETLIST=$(TOP)/synth.v $(ECO_RUN) -log $(ECO_TOP)/cones.log flow/eco_cones.tcl
 
-# The released top's final database and parasitics are the start.
-$(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(TOP)/final.spef $(ECO_DEPS) $(call stamps,flow/eco_insert.tcl)
+# The released top's final database and parasitics are the start. Each routing step routes the nets whose pins
+# changed, and reports the neighbours that the router rewired.
+$(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(TOP)/final.spef $(ECO_DEPS) \
+	$(call stamps,flow/eco_insert.tcl flow/eco_common.tcl)
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb
 	cp $(TOP)/final.spef $(ECO_TOP)/start.spef
 	$(ECO_RUN) -log $(ECO_TOP)/patch.log flow/eco_insert.tcl
 
-$(ECO_TOP)/eco.odb: $(ECO_TOP)/patch.odb $(ECO_DEPS) $(call stamps,flow/eco_repair.tcl)
-	$(ECO_RUN) -log $(ECO_TOP)/eco.log flow/eco_repair.tcl
+$(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(call stamps,flow/eco_route.tcl)
+	ECO_STAGE=patch $(ECO_RUN) -log $(ECO_TOP)/patch_route.log flow/eco_route.tcl
+
+$(ECO_TOP)/repair.odb: $(ECO_TOP)/patch_routed.odb $(ECO_DEPS) $(call stamps,flow/eco_repair.tcl flow/eco_common.tcl)
+	$(ECO_RUN) -log $(ECO_TOP)/repair.log flow/eco_repair.tcl
+
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/repair.odb $(call stamps,flow/eco_route.tcl)
+	ECO_STAGE=repair $(ECO_RUN) -log $(ECO_TOP)/repair_route.log flow/eco_route.tcl
+	cp $(ECO_TOP)/repair_routed.odb $@
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/eco.odb $(ECO_DEPS) $(call stamps,flow/fill.tcl)
 	$(ECO_RUN) -log $(ECO_TOP)/fill.log flow/fill.tcl
@@ -59,3 +71,30 @@ $(ECO_TOP)/guillemot.lef: $(ECO_TOP)/final.odb $(ECO_DEPS) $(call stamps,flow/ab
 
 $(ECO_TOP)/picture.png: $(ECO_TOP)/final.gds $(call stamps,flow/picture.py)
 	$(PYTHON_EXE) flow/picture.py top $< $@
+
+# HAND-OFF
+# Release 1.1's views are those of the changed top with release 1.0's slice. The slice's SDC files are release 1.0's.
+ECO_HANDOFF = $(ECO)/handoff
+ECO_FLAT = $(ECO)/flat
+ECO_TOP_HANDOFF_SDC = $(call handoff_sdc,guillemot)
+ECO_TOP_HANDOFF_SDC := $(subst $(HANDOFF)/,$(ECO_HANDOFF)/,$(ECO_TOP_HANDOFF_SDC))
+ECO_SLICE_HANDOFF_SDC = $(subst $(HANDOFF)/,$(ECO_HANDOFF)/,$(SLICE_HANDOFF_SDC))
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/FILES.txt
+
+$(ECO_HANDOFF)/guillemot.%.sdc: $(ECO_TOP)/final.odb $(ECO_DEPS) $(HANDOFF_SDC_DEPS)
+	BUILD_DIR=$(ECO) LEVEL=top MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(OPENROAD_RUN) \
+		-log $(ECO_TOP)/handoff_$(basename $*)_$(subst .,,$(suffix $*)).log flow/handoff_sdc.tcl
+
+$(ECO_HANDOFF)/guillemot_slice.%.sdc: $(HANDOFF)/guillemot_slice.%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FLAT)/guillemot.v: $(SLICE)/final.odb $(ECO_TOP)/final.odb $(call stamps,flow/flatten.tcl)
+	mkdir -p $(ECO_FLAT)
+	BUILD_DIR=$(ECO) $(YOSYS) -q -l $(ECO_FLAT)/flatten.log -c flow/flatten.tcl
+
+$(ECO_HANDOFF)/FILES.txt: $(ECO_SLICE_HANDOFF_SDC) $(ECO_TOP_HANDOFF_SDC) $(SLICE)/final.gds $(ECO_TOP)/final.gds \
+	$(SLICE_VIEWS) $(ECO_TOP)/guillemot.lef $(ECO_FLAT)/guillemot.v $(call stamps,flow/handoff.tcl flow/handoff_gds.py)
+	BUILD_DIR=$(ECO) $(OPENROAD_RUN) -log $(ECO)/handoff.log flow/handoff.tcl

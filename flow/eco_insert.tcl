@@ -1,6 +1,8 @@
 set checkpoint start
 source flow/load.tcl
 source flow/top_channels.tcl
+source flow/eco_common.tcl
+set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set prefix eco_
@@ -13,6 +15,7 @@ proc plain {name} {
 # Every cell of the released layout keeps its place. Their placement status is restored before the database is
 # written. Fill comes out first and goes in again at the fill stage.
 remove_fillers
+set before [pin_snapshot]
 set start_status [dict create]
 set by_name [dict create]
 foreach inst [$block getInsts] {
@@ -38,12 +41,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/start.spef
 }
 
-# Released cells are locked before the router starts to follow changes, since a change of placement status marks
-# every net of the cell for rerouting.
+# Released cells are locked, so that legalization moves only the new ones.
 dict for {name status} $start_status {
   [$block findInst $name] setPlacementStatus LOCKED
 }
-global_route -start_incremental
 
 # SIBLINGS
 # A new register stands beside the released register of the same role, takes its clock leaf and scan enable, and
@@ -102,10 +103,15 @@ proc signal_copies {net} {
   return $copies
 }
 
+# A port keeps its single input buffer, so a port's own net is taken only where it has no buffered copy.
 proc nearest_copy {net x y} {
-  set best $net
+  set copies [signal_copies $net]
+  if {[llength [$net getBTerms]] > 0 && [llength $copies] > 1} {
+    set copies [lrange $copies 1 end]
+  }
+  set best [lindex $copies 0]
   set best_distance ""
-  foreach copy [signal_copies $net] {
+  foreach copy $copies {
     set driver [$copy getFirstOutput]
     if {$driver eq "NULL"} {
       set bterm [lindex [$copy getBTerms] 0]
@@ -293,9 +299,6 @@ while {[llength $work] > 0} {
 # Each new gate starts at the mean place of the pins on its nets, with released cells and the registers fixed,
 # and a few rounds of averaging pull chains of new gates between their ends. Legalization then moves only new
 # cells, into the row gaps that the fill left.
-proc pin_place {iterm} {
-  return [[$iterm getInst] getLocation]
-}
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed $inst 1
@@ -341,7 +344,10 @@ foreach pair $new_flops {
   [$sibling findITerm SI] connect [[$flop findITerm QN] getNet]
 }
 
-# REPORT
+# REPAIR ON GLOBAL ROUTES
+# The new cones were synthesized without wires, and a gate placed between the spine and the APB registers at the
+# south edge drove up to 3.7 ns of slew on the first trial. The patch is therefore repaired before any detailed
+# routing, while released logic is held.
 set handle [open $out_dir/reports/eco_cells.txt w]
 foreach inst $new_cells {
   puts $handle "added [$inst getName] [[$inst getMaster] getName]"
@@ -350,6 +356,33 @@ foreach pair $new_flops {
   lassign $pair flop sibling
   puts $handle "added [$flop getName] [[$flop getMaster] getName] sibling [$sibling getName]"
 }
+close $handle
+
+set_max_transition 320 [current_design]
+if {[info exists slice_early_derate]} {
+  set_timing_derate -early -cell_delay $slice_early_derate [get_cells * -filter "ref_name == guillemot_slice"]
+}
+# Placement estimates serve here, because repair on global routes stops at released nets whose wires the global
+# router leaves alone (RSZ-0074, a route tree that misses pins).
+estimate_parasitics -placement
+report_stage patch_placed
+# Timing is repaired after routing, on extracted parasitics: placement estimates of the released nets showed hold
+# misses of up to 19 ps that their real wires do not have.
+hold_released [read_added]
+repair_design -slew_margin 0
+detailed_placement
+check_placement -verbose
+free_released
+check_released $before [read_added]
+
+# Cells that repair added join the list.
+set added [read_added]
+set handle [open $out_dir/reports/eco_cells.txt a]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && ![dict exists $added [$inst getName]]} {
+    puts $handle "added [$inst getName] [[$inst getMaster] getName] repair"
+  }
+}
 foreach name $removed {
   puts $handle "removed $name"
 }
@@ -357,42 +390,23 @@ close $handle
 utl::report "ECO patch: [llength $new_flops] flops and [llength $new_cells] gates added, [llength $removed] gates\
   removed, [dict size $new_nets] nets created"
 
-# ROUTING
-# Only nets with a new, moved or lost pin lose their wires. The router takes them up again, and every other wire
-# stays as released.
-set touched [dict create]
-foreach inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# RESULT
+# Only nets with a new, moved or lost pin lose their wires, and the ECO route takes up just those.
+# The nets that lost a swept gate, and the changed registers' D nets, count too.
+set unwired [unwire_changed $before]
+set extra [dict keys $swept_nets]
 foreach register $registers {
-  set net [[[dict get $flops [lindex $register 0]] findITerm D] getNet]
-  dict set touched [$net getName] $net
+  lappend extra [[[dict get $flops [lindex $register 0]] findITerm D] getNet] getName]
 }
-dict for {name value} $swept_nets {
+foreach name [lsort -unique $extra] {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO patch: [dict size $touched] nets to route"
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_patch.rpt
-eco_detailed_route -output_drc $out_dir/reports/patch_drc.rpt -output_maze $out_dir/maze.log -verbose 1
-if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
-  utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
 }
 
-# RESULT
+utl::report "ECO patch: $unwired nets to route"
 dict for {name status} $start_status {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -401,11 +415,4 @@ dict for {name status} $start_status {
 }
 global_connect
 write_db $out_dir/patch.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/patch.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/patch.spef
-}
 report_stage patch
-report_clock_skew -digits 1

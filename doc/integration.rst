@@ -8,8 +8,9 @@ coefficient tables, which makes 48 in the block. The pixel clock runs at 1.125 G
 to place, clock, power and time the block. Port behaviour is in the Guillemot-SCL interface note, and the data path,
 floorplan and clock structure are in the Guillemot-SCL plan.
 
-The final layouts are the slice of run 13 and the top of run 15. Run 15 is run 13's top with its ECO run again, so
-that every slice input is held to the kit's 320 ps slew limit. Both levels gave SIGNOFF PASS on these layouts. The
+The final layouts are the slice of run 13 and the top of run 15, which run 16 rebuilt byte for byte from a clean
+checkout of release 1.0. Run 15 is run 13's top with its ECO run again, so that every slice input is held to the
+kit's 320 ps slew limit. Both levels gave SIGNOFF PASS on these layouts. The
 flat timing run times the slice of run 13 inside the top of run 15, and its figures are labelled run 15. Each table
 names the run that its figures come from.
 
@@ -651,6 +652,25 @@ that the model uses for both min and max. Across the slice boundary the flat run
 The table is function mode. In shift mode the same comparison on run 15 finds the model optimistic by up to +65.3 ps
 of setup at SS between registers (`u_slice_6/coef_data[30]`), hold differences from +7.1 ps to -21.8 ps at FF, and
 again no pin that meets on the model and misses flat.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, `LOST_REQUESTS` at offset 0x028 (Guillemot-SCL interface note, section
+Registers), as a functional ECO on release 1.0's top. For integration it changes little:
+
+- Nothing changes at the pins: the same ports, pin shapes, pin order and outline. The slices are release 1.0's.
+- An APB read of 0x028 now completes without `apb_pslverr` and returns the count; a write still gets `apb_pslverr`.
+- The 49 new flops join the scan chains of the released registers beside which they stand. Chain 33 grows from 607
+  to 640 flops and chain 35 from 599 to 615. Chains 32 and 34 and the slice chains do not change. Chain 33 now has an
+  even number of inverting flops, so its data leaves `scan_out[33]` true where release 1.0 delivered it inverted.
+  Chain 35 stays odd. The scan shift simulation reads the chain table from the layout, so it follows the change.
+- The interface note now gives the exact cycles in which a frame request acts on the request queue, and it asks
+  the panel interface to leave at least 40 cycles between a line request and a following frame request. The RTL of
+  release 1.0 behaves the same way.
+
+Release 1.1 is not released yet. Its layout is not finished, so no figure of timing, skew, insertion delay or power
+is given for it, and every figure in these notes is release 1.0's.
 
 Known weaknesses and what was not run
 -------------------------------------

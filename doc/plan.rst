@@ -295,6 +295,10 @@ tracks the newest line in the banks, takes or discards the complete fill line, r
 issues `seq_start` with the vertical phase and ring positions to all slices through a pipeline of equal depth, so the
 slices run in lockstep.
 
+From release 1.1 the sequencer also flags each request that becomes due while 15 requests wait and the frame still has
+lines to claim. A 16-bit saturating counter beside the underrun counter counts these lost requests, and it is cleared
+on arming and by a pixel reset like the line counts.
+
 For output line y the newest line needed is N(y) = clamp(L + VTAPS - 1 - C, 0, H - 1). Before the line starts, the
 sequencer rotates while the newest line held is below N(y). With the newest line n in ring position `VTAPS` - 1, tap
 row r reads ring position `VTAPS` - 1 - (n - l(r)).
@@ -316,7 +320,9 @@ these ways:
   `CONTROL.enable` is set, and the copy is taken after enable has passed its synchronizer.
 - A coefficient lane crosses by a four-phase handshake. Address, lane and data are held until the request is
   acknowledged, and both sides reset to idle.
-- The line counts cross by a free-running four-phase handshake with held data.
+- The line counts cross by a free-running four-phase handshake with held data. From release 1.1 the held word is 48
+  bits, the lost-request count above the two line counts, and it lands in `LINE_COUNTS` and `LOST_REQUESTS` in the same
+  cycle.
 
 Clocks and resets
 -----------------

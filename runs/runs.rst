@@ -205,6 +205,28 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0
      - 0 (sign-off)
      - Slew into the slices
+   * - 16
+     - slice and top from a clean checkout of release 1.0 (113ac54)
+     - both levels to GDS and signed off, hand-off views, release sign-off
+     - 30,646 and 13,255
+     - 4,144.2 and 1,862.8
+     - +9.8 and +1.0
+     - 0.0
+     - +7.4 and +4.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - Release 1.0 from a clean checkout
+   * - 17
+     - top, release 1.1 ECO on run 16's top (17a to 17d)
+     - cones copied, placed and repaired; routing not converged (17c), or converged with neighbours rewired (17b)
+     - 13,666
+     - 1,910.8
+     - -0.9 (placement estimate, 17d)
+     - -0.9
+     - not run on a routed patch
+     - not run
+     - 0 in 17b; not converged in 17c and 17d
+     - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -6,39 +6,46 @@ takes RGB video of up to 3840 x 2160 on a valid/ready stream and renders it stra
 from four line banks and two copies of a coefficient table. The top (`guillemot`) holds the APB registers, the line
 sequencer, the scatter of source columns and the gather of one 80-bit word per cycle.
 
-![Routed top level: eight slices in two rows, the spine between them](runs/images/top_final.png)
+![Routed top level from its GDS: line banks purple, coefficient tables blue, slice cells green, the spine's top logic amber, the M8/M9 supply mesh in red and black (release 1.0, run 16)](runs/images/top_final.png)
 
-Both levels give SIGNOFF PASS (slice of run 13, top of run 15), and the flat timing run over both levels meets
-setup and hold in both modes, the 100 ps skew (87.4 ps at SS), the 595 ps insertion delay and every bank-to-window
-path. The design is not signed off as a whole: the flat run misses the plan's 30 ps budget for the skew inside a
-slice (32.3 ps at SS), so `make signoff` reports that item as a failure. Three attempts at it are recorded in runs/
-(Slice clock balance). RTL is frozen at commit 5be0c1d.
+Release 1.0 was rebuilt from a clean checkout of its commit 113ac54 (run 16), and both levels give SIGNOFF PASS on
+that build: the slice with 29 checks and the top with 30. The flat timing run over both levels meets setup and hold in
+both modes, the 100 ps skew (87.4 ps at SS), the 595 ps insertion delay and every bank-to-window path. The design is
+not signed off as a whole, because the flat run misses the plan's 30 ps budget for the skew inside a slice (32.3 ps at
+SS), so `make signoff` reports that item as a failure. Three attempts at it are recorded in runs/ (Slice clock
+balance). `rtl/` and `tb/` are locked at release 1.0.
+
+Release 1.1, which adds a count of lost line requests as a functional ECO on release 1.0's routed top, is in
+progress and not released (section Release 1.1 below).
 
 ## Targets
 
+Release 1.0. Run 16 is the clean-checkout rebuild of the slice of run 13 and the top of run 15, and its netlists and
+DEF files are byte for byte those runs' own.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 13, cf9ada2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 15, cf9ada2 |
-| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.8 ps, hold +7.4 ps | run 13, cf9ada2 |
-| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +1.0 ps, hold +4.1 ps (+6.5 ps at SS) | run 15, cf9ada2 |
-| pixel clock, flat over both levels | slack >= 0 | setup +1.0 ps at SS; hold +6.5 ps at SS, +4.1 ps at FF; both modes | flat run on runs 13 and 15, cf9ada2 |
-| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run on runs 13 and 15, cf9ada2 |
-| slew across both levels, flat | kit's limits | 0 pins over, both modes, SS and FF | flat run on runs 13 and 15, cf9ada2 |
-| insertion delay, both levels | <= 595 ps | 579.8 ps at SS | flat run on runs 13 and 15, cf9ada2 |
-| skew, both levels | <= 100 ps | pixel clock 87.4 ps at SS, 78.0 ps at FF; APB clock 54.7 ps at SS, 53.0 ps at FF (derated, below each pair's common point) | flat run on runs 13 and 15, cf9ada2 |
-| skew inside a slice (plan's budget) | <= 30 ps | 32.3 ps at SS, 30.3 ps at FF in function mode; 28.6 and 25.8 ps in shift mode | flat run on runs 13 and 15, cf9ada2 |
-| port register skew | <= 44.45 ps | slice 5.5 ps; top 28.8 ps | runs 13 and 15, cf9ada2 |
-| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload` in the top's sign-off, cf9ada2 |
-| static IR drop | 1.5% a level | slice 0.51%, top 0.90% VDD and 1.10% VSS | runs 13 and 15, cf9ada2 |
-| power, workload | | slice 50.5 mW, block 408.6 mW | runs 13 and 15, cf9ada2 |
-| slice starting utilization | 53%, near square | 52.4%, 130.9 x 131.8 um core | run 13, cf9ada2 |
-| slice outline | <= 17,900 um2 | 17,819 um2 (133.06 x 133.92 um) | run 13, cf9ada2 |
-| block outline | 2:1, <= 174,100 um2, channels <= 12 um | 589.68 x 294.84 um (173,861 um2), 11.66 um channels | run 15, cf9ada2 |
-| SLVT share | <= 32% of cells | slice 6.6%, top 3.7%, block 6.5% | runs 13 and 15, cf9ada2 |
-| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 15, cf9ada2 |
-| mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 of 50 caught, 2 survivors | runs 13 and 15, cf9ada2 |
-| slice size | estimate 24,000 cells | 25,513 after synthesis | run 13, cf9ada2 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 16, 113ac54 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 16, 113ac54 |
+| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.8 ps, hold +7.4 ps | run 16 (slice of run 13), 113ac54 |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +1.0 ps, hold +4.1 ps (+6.5 ps at SS) | run 16 (top of run 15), 113ac54 |
+| pixel clock, flat over both levels | slack >= 0 | setup +1.0 ps at SS; hold +6.5 ps at SS, +4.1 ps at FF; both modes | flat run of run 16, 113ac54 |
+| bank-to-window paths in all eight slices, flat | slack >= 0 | met in all eight | flat run of run 16, 113ac54 |
+| slew across both levels, flat | kit's limits | 0 pins over, both modes, SS and FF | flat run of run 16, 113ac54 |
+| insertion delay, both levels | <= 595 ps | 579.8 ps at SS | flat run of run 16, 113ac54 |
+| skew, both levels | <= 100 ps | pixel clock 87.4 ps at SS, 78.0 ps at FF; APB clock 54.7 ps at SS, 53.0 ps at FF (derated, below each pair's common point) | flat run of run 16, 113ac54 |
+| skew inside a slice (plan's budget) | <= 30 ps | 32.3 ps at SS, 30.3 ps at FF in function mode; 28.6 and 25.8 ps in shift mode | flat run of run 16, 113ac54 |
+| port register skew | <= 44.45 ps | slice 5.5 ps; top 28.8 ps | run 16, 113ac54 |
+| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload` in the top's sign-off, run 16, 113ac54 |
+| static IR drop | 1.5% a level | slice 0.51%, top 0.90% VDD and 1.10% VSS | run 16, 113ac54 |
+| power, workload | | slice 50.5 mW, block 408.6 mW | run 16, 113ac54 |
+| slice starting utilization | 53%, near square | 52.4%, 130.9 x 131.8 um core | run 16 (slice of run 13), 113ac54 |
+| slice outline | <= 17,900 um2 | 17,819 um2 (133.06 x 133.92 um) | run 16 (slice of run 13), 113ac54 |
+| block outline | 2:1, <= 174,100 um2, channels <= 12 um | 589.68 x 294.84 um (173,861 um2), 11.66 um channels | run 16 (top of run 15), 113ac54 |
+| SLVT share | <= 32% of cells | slice 6.6%, top 3.7%, block 6.5% | run 16, 113ac54 |
+| coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 16 (top of run 15), 113ac54 |
+| mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 of 50 caught, 2 survivors | run 16, 113ac54 |
+| slice size | estimate 24,000 cells | 25,513 after synthesis | run 16 (slice of run 13), 113ac54 |
 
 Figures come from `signoff run` unless marked as the flow's or the flat run's; the records in runs/ give the lines
 behind them. The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a
@@ -62,6 +69,15 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
   and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
   flat run is the reference.
+- Open, release 1.1 (signoff/pending, `release_1_1_layout`): the ECO's routing, repair, fill and sign-off on a
+  layout, the own checks on the changed top, its hand-off views and a clean-checkout record. Routing the changed nets
+  in the database rewires neighbours (46 of 534 clock nets in trial 17b), and holding every other wire in a scratch
+  design did not converge (trial 17c).
+- Found while release 1.1's test was written: the interface note of release 1.0 said that a frame request abandons
+  every unsent line 40 cycles before it is due, while the RTL takes each request and decides each burst 24 cycles
+  ahead, so a burst that starts up to 17 cycles before the frame request is due is still sent. The note now gives
+  the exact cycles, the RTL is unchanged, and the panel interface must leave 40 cycles between a line request and a
+  following frame request, because the outcome of a shorter gap is not specified.
 - Known weaknesses of the design: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
   reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on
@@ -69,12 +85,38 @@ behind them. The SRAM timing views are typical only, so every figure that includ
 
 ## Release 1.0
 
-Release 1.0 is this repository's main branch after run 15. `signoff run --release` gave SIGNOFF PASS on both levels
-at commit cf9ada2 (slice 29 checks, top 30 checks), on the slice of run 13 and the top of run 15. The project's own
-flat timing check still fails on the skew inside a slice, which stays open in signoff/pending, so the block goes to
-integration with that item listed and is not signed off as a whole. `make handoff` builds the release's views from a
-clean checkout, and the Guillemot-SCL integration notes describe them.
+Release 1.0 is commit 113ac54, on the slice of run 13 and the top of run 15. Run 16 rebuilt it from a clean checkout
+of that commit with `build/` empty: `make signoff` on eight threads took 3 h 19 min and gave SIGNOFF PASS on the
+slice (29 checks) and the top (30 checks). Of the project's own checks, the floorplan and scan targets, the four-state
+simulation, the other targets and the scan shift through all 36 chains passed, and flat timing failed only on the
+skew inside each slice, which stays open in signoff/pending. `make handoff` then wrote the 27 hand-off views and their
+list, and `signoff run --release` gave SIGNOFF PASS on both levels (29 and 30 checks). The block goes to integration with
+the slice skew listed and is not signed off as a whole. The record is in runs/ (Release 1.0 from a clean checkout),
+and the Guillemot-SCL integration notes describe the views.
 
+## Release 1.1
+
+Release 1.1 adds `LOST_REQUESTS`, a count of the line requests that a full queue refused (interface note, section
+Registers), as a functional ECO on release 1.0's routed top. The slices do not change, and `make` still builds release
+1.0 from `rtl/` and `tb/` as before.
+
+- The RTL, bench and model change is `eco/release_1_1.patch`, which make applies to a copy in `build/release_1_1/src`.
+  The bench gains a twelfth run, `test=lost`, which fails on release 1.0's RTL (the register answers with an error) and
+  passes on the patched RTL, with the eleven other runs.
+- Eight faults on the changed lines, each a one-line break in the patched copy (`tests/cases/eco_lost_*.patch`), are
+  caught by the bench, and they are listed as faults in the sign-off configuration `signoff/guillemot_eco.toml`. That
+  configuration includes the same locked limits, keeps ports, pins, pin order, outline and the placement of every
+  released cell through its `[frozen]` table, and bounds the cells added at 1,350, one and a half times the 900
+  estimated before the first ECO run.
+- The ECO stages (`make eco-layout`) copy the changed registers' fan-in cones into release 1.0's final top database,
+  sweep the old cones, place the new cells beside their logic with every released cell held, hang the new flops on
+  the clock leaves and scan chains of released registers of the same role, route the changed nets and repair the
+  patch. The layout is not finished: the detailed route of the changed nets, which also rewires neighbours, did not
+  end within an hour on eight threads in run 17d, and the ECO's own sign-off on a layout has not run. The
+  function checks of the configuration pass on the patched copy (lock, design, bench with twelve runs, coverage,
+  mutants, faults; run 17). The record is in runs/ (Release 1.1).
+
+## Using it
 ## Using it
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and its `sta`,
@@ -85,12 +127,15 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make slice-gds slice-views   # slice from RTL to GDS, LEF and Liberty
     make top-gds         # the top, on the slice's views
     make handoff         # every hand-off view of both levels in build/handoff, with a file list
+    make eco-layout      # release 1.1: the patched sources, the ECO on release 1.0's top, GDS and views
+    make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
     make signoff         # every level to GDS, then signoff and the project's own checks
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice, the slice
-flow through global placement with the floorplan check, and `signoff run --early` on both levels. `make signoff` runs
-`signoff run` on the slice and the top, then the project's own checks: the floorplan and scan targets, a four-state
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice,
+`--only lock,design,bench` of release 1.1 on the patched copy, the slice flow through global placement with the
+floorplan check, and `signoff run --early` on both levels. `make signoff` builds both releases and runs `signoff run`
+on the slice, the top and release 1.1's top, each followed by the project's own checks on that release: the floorplan and scan targets, a four-state
 simulation in Icarus, the other targets that sign-off does not measure, the scan shift simulation through all 36
 chains, and flat timing in `sta` over both levels at SS and FF in both modes (setup, hold, slew, insertion delay,
 skew and the bank-to-window paths). Each own check has a `-fault` target

@@ -40,12 +40,11 @@ $(ECO_TOP)/synth.v: $(ECO_SOURCE)/applied $(call stamps,flow/synth.tcl flow/kit.
 $(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(ECO_DEPS) $(call stamps,flow/eco_cones.tcl)
 	RELEASED_NETLIST=$(TOP)/synth.v $(ECO_RUN) -log $(ECO_TOP)/cones.log flow/eco_cones.tcl
 
-# The released top's final database and parasitics are the start. Each routing step routes the nets whose pins
+# The released top's final database is the start. Each routing step routes the nets whose pins
 # changed, and reports the neighbours that the router rewired.
-$(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(TOP)/final.spef $(ECO_DEPS) \
+$(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(ECO_DEPS) \
 	$(call stamps,flow/eco_insert.tcl flow/eco_common.tcl)
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb
-	cp $(TOP)/final.spef $(ECO_TOP)/start.spef
 	$(ECO_RUN) -log $(ECO_TOP)/patch.log flow/eco_insert.tcl
 
 $(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(call stamps,flow/eco_route.tcl)

@@ -4,7 +4,6 @@ source flow/top_channels.tcl
 source flow/eco_common.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set prefix eco_
 
 proc plain {name} {
@@ -36,10 +35,6 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/start.spef
-}
 
 # Released cells are locked, so that legalization moves only the new ones.
 dict for {name status} $start_status {

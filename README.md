@@ -117,7 +117,6 @@ Registers), as a functional ECO on release 1.0's routed top. The slices do not c
   mutants, faults; run 17). The record is in runs/ (Release 1.1).
 
 ## Using it
-## Using it
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and its `sta`,
 Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`

@@ -47,7 +47,26 @@ Trials
        database, which reports every wire it changed
      - repair before routing added 5 buffers on three nets and left a setup miss of 0.9 ps on a released path on
        placement estimates; the route ran past a one-hour limit on eight threads without finishing and was stopped
-       (one worker ran alone for the last 25 minutes). A second attempt on ten threads, started at 18:37, was still in global routing when this record was written.
+       (one worker ran alone for the last 25 minutes). A second attempt on ten threads, started at 18:37, was still in the detailed route's tail, on one or two
+       threads, an hour later.
+
+Why 17d's route does not end
+----------------------------
+
+A global route of the patch with `-allow_congestion` and five iterations (8 s) leaves 104 overflowing gcells with 142
+tracks of overflow, every one of them in an 11 x 21 um patch of the spine, x 265.6 to 276.5 um and y 137.9 to
+158.5 um::
+
+    violation type: Horizontal congestion
+        srcs: net:_02603_ net:_02624_ net:_02663_ net:eco__03797_ net:eco__04025_ net:eco__03692_ net:eco__03668_
+        comment: capacity:4 usage:7 overflow:3
+        bbox = (271.3200, 139.6500) - (271.8900, 140.2200) on Layer -
+
+The placement by mean pin position pulls most of the copied read multiplexer onto the few free sites beside the
+transfer registers in the middle of the spine, and the legalizer packs it there. The global router with 50
+iterations spends minutes on that spot, and the detailed router's last workers run alone on it. The next run should
+spread the patch before legalization, for example with placement padding on the new cells, and judge the result at
+global routing before any detailed route.
 
 Cells and chains
 ----------------

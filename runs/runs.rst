@@ -218,14 +218,14 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - Release 1.0 from a clean checkout
    * - 17
      - top, release 1.1 ECO on run 16's top (17a to 17d)
-     - cones copied, placed and repaired; routing not converged (17c), or converged with neighbours rewired (17b)
+     - cones copied, placed and repaired; routed with neighbours rewired (17b), not converged (17c), not finished (17d)
      - 13,666
      - 1,910.8
      - -0.9 (placement estimate, 17d)
      - -0.9
      - not run on a routed patch
      - not run
-     - 0 in 17b; not converged in 17c and 17d
+     - 0 in 17b; 17c did not converge; 17d not finished
      - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every

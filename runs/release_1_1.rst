@@ -64,9 +64,11 @@ tracks of overflow, every one of them in an 11 x 21 um patch of the spine, x 265
 
 The placement by mean pin position pulls most of the copied read multiplexer onto the few free sites beside the
 transfer registers in the middle of the spine, and the legalizer packs it there. The global router with 50
-iterations spends minutes on that spot, and the detailed router's last workers run alone on it. The next run should
-spread the patch before legalization, for example with placement padding on the new cells, and judge the result at
-global routing before any detailed route.
+iterations spends minutes on that spot, and the detailed router's last workers run alone on it. Padding each new cell
+by two sites on both sides while it is legalized made it worse, 249 gcells and 340 tracks over in the same spot,
+because the horizontal wires between the spine's registers and the multiplexer still cross it. The released read
+multiplexer stood elsewhere and routed clean, so the next run should put the copied cones on the sites that the
+swept old cones leave, and judge the result at global routing before any detailed route.
 
 Cells and chains
 ----------------

@@ -66,9 +66,15 @@ The placement by mean pin position pulls most of the copied read multiplexer ont
 transfer registers in the middle of the spine, and the legalizer packs it there. The global router with 50
 iterations spends minutes on that spot, and the detailed router's last workers run alone on it. Padding each new cell
 by two sites on both sides while it is legalized made it worse, 249 gcells and 340 tracks over in the same spot,
-because the horizontal wires between the spine's registers and the multiplexer still cross it. The released read
-multiplexer stood elsewhere and routed clean, so the next run should put the copied cones on the sites that the
-swept old cones leave, and judge the result at global routing before any detailed route.
+because the horizontal wires between the spine's registers and the multiplexer still cross it. Moving each new cell to
+the nearest site that a swept gate left (the old cones spread over x 220 to 320 um of the spine) made it worse again,
+310 gcells and 390 tracks. The demand is in the nets themselves: every register that the read multiplexer selects now
+drives a second wire to the copied cone, beside the wire to the part of the old cone that the upper read bits keep,
+and across the spine, where the released wires are held, there are not tracks for both. A patch that keeps the old
+cones and adds only the new term (for read data bit i, an OR with the read of offset 0x028 and bit i of the new
+register, and for the error flag an AND with its inverse) would need some 40 gates and no new wire to those
+registers. The requirement's method of copying the resynthesized cones is what this record follows, so that choice
+is left open, and both would be judged at global routing before any detailed route.
 
 Cells and chains
 ----------------

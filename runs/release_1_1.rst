@@ -73,8 +73,8 @@ drives a second wire to the copied cone, beside the wire to the part of the old 
 and across the spine, where the released wires are held, there are not tracks for both. A patch that keeps the old
 cones and adds only the new term (for read data bit i, an OR with the read of offset 0x028 and bit i of the new
 register, and for the error flag an AND with its inverse) would need some 40 gates and no new wire to those
-registers. The requirement's method of copying the resynthesized cones is what this record follows, so that choice
-is left open, and both would be judged at global routing before any detailed route.
+registers. This ECO was set up to copy the resynthesized cones, so the choice between the two is left open, and both
+would be judged at global routing before any detailed route.
 
 Cells and chains
 ----------------

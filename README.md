@@ -72,8 +72,8 @@ behind them. The SRAM timing views are typical only, so every figure that includ
 - Open, release 1.1 (signoff/pending, `release_1_1_layout`): the ECO's routing, repair, fill and sign-off on a
   layout, the own checks on the changed top, its hand-off views and a clean-checkout record. Routing the changed nets
   in the database rewires neighbours (46 of 534 clock nets in trial 17b), holding every other wire in a scratch
-  design did not converge (trial 17c), and 17d's route is held up by a congested spot in the spine where the copied
-  read multiplexer is packed (runs/, Release 1.1).
+  design did not converge (trial 17c), and 17d's route is held up by congestion in the middle of the spine, where every
+  register that the copied read multiplexer selects needs a second wire (runs/, Release 1.1).
 - Found while release 1.1's test was written: the interface note of release 1.0 said that a frame request abandons
   every unsent line 40 cycles before it is due, while the RTL takes each request and decides each burst 24 cycles
   ahead, so a burst that starts up to 17 cycles before the frame request is due is still sent. The note now gives

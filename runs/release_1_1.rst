@@ -47,8 +47,8 @@ Trials
        database, which reports every wire it changed
      - repair before routing added 5 buffers on three nets and left a setup miss of 0.9 ps on a released path on
        placement estimates; the route ran past a one-hour limit on eight threads without finishing and was stopped
-       (one worker ran alone for the last 25 minutes). A second attempt on ten threads, started at 18:37, was still in the detailed route's tail, on one or two
-       threads, an hour later.
+       (one worker ran alone for the last 25 minutes). A second attempt on ten threads was stopped after 56 minutes, still in the detailed route's tail on one or
+       two threads.
 
 Why 17d's route does not end
 ----------------------------

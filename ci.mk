@@ -36,6 +36,7 @@ signoff: layout eco-layout
 	$(SIGNOFF) run signoff/guillemot.toml -j 8 || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-floorplan LEVEL=top || status=1; \
+	$(MAKE) check-eco-wires || status=1; \
 	$(SIGNOFF) run signoff/guillemot_eco.toml -j 8 || status=1; \
 	$(MAKE) -k checks LEVEL=top BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SOURCE)/rtl || status=1; \
 	exit $$status

@@ -1,12 +1,14 @@
 # RELEASE 1.1
 # The functional change of release 1.1 is a patch on a copy of the released sources, and its layout is the
-# released top's routed database with the changed cones copied in. Release 1.0 builds as before, from rtl/ and tb/.
+# released top's routed database with the new registers' cones copied in and a read patch in front of the changed
+# registers. Release 1.0 builds as before, from rtl/ and tb/.
 ECO = $(BUILD_DIR)/release_1_1
 ECO_SOURCE = $(ECO)/src
 ECO_TOP = $(ECO)/top
 ECO_PATCH = eco/release_1_1.patch
 ECO_RUN = BUILD_DIR=$(ECO) LEVEL=top $(OPENROAD_RUN)
 ECO_DEPS = $(TOP_DEPS) $(call stamps,flow/top_channels.tcl)
+ECO_ROUTE_DEPS = $(ECO_DEPS) $(call stamps,flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_wires.tcl)
 
 .PHONY: eco-source eco-synth eco-cones eco-patch eco-patch-route eco-repair eco-route eco-final eco-gds eco-views eco-picture \
 	eco-layout
@@ -40,20 +42,20 @@ $(ECO_TOP)/synth.v: $(ECO_SOURCE)/applied $(call stamps,flow/synth.tcl flow/kit.
 $(ECO_TOP)/cones.tcl: $(ECO_TOP)/synth.v $(TOP)/synth.v $(ECO_DEPS) $(call stamps,flow/eco_cones.tcl)
 	RELEASED_NETLIST=$(TOP)/synth.v $(ECO_RUN) -log $(ECO_TOP)/cones.log flow/eco_cones.tcl
 
-# The released top's final database is the start. Each routing step routes the nets whose pins
-# changed, and reports the neighbours that the router rewired.
+# The released top's final database is the start. Each routing step routes only the nets whose pins changed,
+# with every other wire held (flow/eco_route.tcl).
 $(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(ECO_DEPS) \
 	$(call stamps,flow/eco_insert.tcl flow/eco_common.tcl)
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb
 	$(ECO_RUN) -log $(ECO_TOP)/patch.log flow/eco_insert.tcl
 
-$(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(call stamps,flow/eco_route.tcl)
+$(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(ECO_ROUTE_DEPS)
 	ECO_STAGE=patch $(ECO_RUN) -log $(ECO_TOP)/patch_route.log flow/eco_route.tcl
 
 $(ECO_TOP)/repair.odb: $(ECO_TOP)/patch_routed.odb $(ECO_DEPS) $(call stamps,flow/eco_repair.tcl flow/eco_common.tcl)
 	$(ECO_RUN) -log $(ECO_TOP)/repair.log flow/eco_repair.tcl
 
-$(ECO_TOP)/eco.odb: $(ECO_TOP)/repair.odb $(call stamps,flow/eco_route.tcl)
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/repair.odb $(ECO_ROUTE_DEPS)
 	ECO_STAGE=repair $(ECO_RUN) -log $(ECO_TOP)/repair_route.log flow/eco_route.tcl
 	cp $(ECO_TOP)/repair_routed.odb $@
 
@@ -97,3 +99,12 @@ $(ECO_FLAT)/guillemot.v: $(SLICE)/final.odb $(ECO_TOP)/final.odb $(call stamps,f
 $(ECO_HANDOFF)/FILES.txt: $(ECO_SLICE_HANDOFF_SDC) $(ECO_TOP_HANDOFF_SDC) $(SLICE)/final.gds $(ECO_TOP)/final.gds \
 	$(SLICE_VIEWS) $(ECO_TOP)/guillemot.lef $(ECO_FLAT)/guillemot.v $(call stamps,flow/handoff.tcl flow/handoff_gds.py)
 	BUILD_DIR=$(ECO) $(OPENROAD_RUN) -log $(ECO)/handoff.log flow/handoff.tcl
+
+# The ECO route's wiring copy and comparison, on release 1.0's top: a copy of the released wiring must compare
+# equal, and a moved point must be named.
+.PHONY: check-eco-wires
+check-eco-wires:
+	mkdir -p $(CHECKS_DIR)/eco_wires
+	ODB_IN=$(TOP)/final.odb DEF_IN=$(TOP)/final.def OUT_DIR=$(CHECKS_DIR)/eco_wires \
+		$(CHECK_OPENROAD) -log $(CHECKS_DIR)/eco_wires/eco_wires.log tests/cases/eco_wires_fault.tcl
+	grep -q '^eco_wires: PASS' $(CHECKS_DIR)/eco_wires/eco_wires.log

@@ -52,7 +52,7 @@ proc check_released {before added} {
     if {[dict exists $added $name] || ![dict exists $before $name]} continue
     lassign [dict get $before $name] place master
     set now [[$inst getMaster] getName]
-    if {$now eq $master} continue
+    if {$now eq $master && [$inst getLocation] eq $place} continue
     if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $master] getWidth] || [$inst getLocation] ne $place} {
       utl::error FLW 25 "ECO repair changed released cell $name from $master to $now at another size or place"
     }
@@ -79,13 +79,21 @@ proc pin_snapshot {} {
   return $snapshot
 }
 
-# Every net of a new, resized or moved cell loses its wires, so that the ECO route takes it up again.
+# Every net of a new, resized or moved cell loses its wires, so that the ECO route takes it up again. A cell that
+# only changed Vt in place keeps its wires: the flavours share every pin and obstruction shape.
+proc same_but_vt {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
 proc unwire_changed {before} {
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $now 0] \
+        && [same_but_vt [lindex [dict get $before $name] 1] [lindex $now 1]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -111,12 +119,135 @@ proc eco_misses {} {
   return [expr {$worst < 0 || $electrical > 0}]
 }
 
-proc repair_patch {} {
-  global setup_margin hold_margin
-  repair_design -slew_margin 0
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap
-  repair_timing -hold -hold_margin $hold_margin
+# Each kind of repair runs only where extracted timing misses. repair_design rates routed nets on wire-load
+# estimates (EST-0027), so run on a clean patch it only buffered nets that had no slew to mend.
+proc repair_patch {{setup_moves vt_swap,sizeup,swap}} {
+  global setup_margin hold_margin slew_margin eco_design_dont_use
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    set_dont_use [get_lib_cells $eco_design_dont_use]
+    repair_design -slew_margin $slew_margin
+    unset_dont_use [get_lib_cells $eco_design_dont_use]
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
+  }
+  set hold [sta::worst_slack_cmd min]
+  foreach corner {slow fast} {
+    set hold [expr {min($hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   check_placement -verbose
   global_connect
+}
+
+# Released logic on a path that still misses is freed as well: its cells may change Vt (setup), and the net into
+# a missing hold endpoint may take a buffer. check_released then holds every released cell to its size and place.
+proc open_missing_paths {} {
+  set opened 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL"} continue
+      set inst [$pin getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr opened
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 20] {
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$endpoint eq "NULL"} continue
+      [$endpoint getInst] setDoNotTouch 0
+      [$endpoint getNet] setDoNotTouch 0
+      incr opened
+    }
+  }
+  utl::report "ECO repair: $opened released cells and nets on missing paths freed"
+}
+
+# ROOM FOR NEW CELLS UNDER HELD WIRES
+# The ECO route holds every wire that it does not have to route, so a new cell needs free M2 tracks over it to
+# reach its pins. On release 1.1's first held-wiring route (trial 17e of the Release 1.1 record), every remaining
+# short lay in the middle of the spine, where three to five of a row's six M2 tracks were taken by released wires
+# over the new cells. These hard placement blockages cover each stretch of a row over which at least `threshold`
+# of its M2 tracks carry a released wire or via (widened by `margin` on both ends), within `window` (x0 y0 x1 y1)
+# of the core, so that the legalizer moves new cells to where tracks are free. free_blockages takes them out again.
+proc block_held_tracks {threshold margin window} {
+  set block [ord::get_db_block]
+  lassign $window wx0 wy0 wx1 wy1
+  set spans [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$y < $wy0 || $y > $wy1 || [$shape xMax] < $wx0 || [$shape xMin] > $wx1} continue
+        dict lappend spans $y [list [expr {[$shape xMin] - $margin}] [expr {[$shape xMax] + $margin}]]
+      }
+    }
+  }
+  set blockages {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry0 [$box yMin]
+    set ry1 [$box yMax]
+    if {$ry1 < $wy0 || $ry0 > $wy1 || [$box xMax] < $wx0 || [$box xMin] > $wx1} continue
+    # Each track's spans are merged first, so that a track counts once.
+    set events {}
+    dict for {y list} $spans {
+      if {$y <= $ry0 || $y >= $ry1} continue
+      set merged {}
+      foreach span [lsort -integer -index 0 $list] {
+        lassign $span a b
+        if {[llength $merged] > 0 && $a <= [lindex $merged end 1]} {
+          lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+        } else {
+          lappend merged [list $a $b]
+        }
+      }
+      foreach span $merged {
+        lappend events [list [lindex $span 0] 1] [list [lindex $span 1] -1]
+      }
+    }
+    set count 0
+    set start ""
+    foreach event [lsort -integer -index 0 $events] {
+      lassign $event x step
+      incr count $step
+      if {$count >= $threshold && $start eq ""} {
+        set start $x
+      } elseif {$count < $threshold && $start ne ""} {
+        if {$x > $start} {
+          lappend blockages [odb::dbBlockage_create $block $start $ry0 $x $ry1]
+        }
+        set start ""
+      }
+    }
+  }
+  return $blockages
+}
+
+proc free_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
 }

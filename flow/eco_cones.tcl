@@ -7,6 +7,10 @@ set block [ord::get_db_block]
 # so it is listed here: the read data and error flops of the APB slave, whose next state now depends on the new
 # register's offset. Every other register keeps its next-state function, which the equivalence check of sign-off
 # proves on the patched layout.
+#
+# Only the new registers' cones are followed and copied. A changed register keeps its released cone and gets the
+# patch that flow/eco_insert.tcl writes at its D pin: copying the resynthesized read multiplexer beside the old one
+# overflowed the global routes in the spine (Release 1.1 record, section Why 17d's route does not end).
 set changed_patterns {
   {u_registers.apb_prdata\[([0-9]|1[0-5])\]\$.*}
   {u_registers.apb_pslverr\$.*}
@@ -51,7 +55,9 @@ set cells [dict create]
 set boundary [dict create]
 set work {}
 foreach target $targets {
-  lappend work [[[lindex $target 0] findITerm D] getNet]
+  if {[lindex $target 1] eq "new"} {
+    lappend work [[[lindex $target 0] findITerm D] getNet]
+  }
 }
 set seen [dict create]
 while {[llength $work] > 0} {

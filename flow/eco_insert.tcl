@@ -17,6 +17,10 @@ remove_fillers
 set before [pin_snapshot]
 set start_status [dict create]
 set by_name [dict create]
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
   dict set by_name [plain [$inst getName]] $inst
@@ -125,9 +129,9 @@ proc nearest_copy {net x y} {
 
 # REGISTERS
 # A new register becomes a scan flop of the same drive and Vt, as the scan swap made every other. A changed
-# register loses its D net, and its old cone is swept further down.
+# register keeps its released cone, and the read patch below goes in front of its D pin.
 set anchors [dict create]
-set changed_d_nets {}
+set changed_flops [dict create]
 set new_flops {}
 set flops [dict create]
 foreach register $registers {
@@ -135,7 +139,8 @@ foreach register $registers {
   if {$kind eq "new"} {
     set sibling [find_sibling $name]
     regsub {^DFFHQN} $master SDFH scan_master
-    set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+    # The database writes brackets inside a name escaped, as the released registers' names show.
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
     lassign [$sibling getLocation] x y
     $flop setLocation $x $y
     $flop setPlacementStatus PLACED
@@ -145,9 +150,7 @@ foreach register $registers {
     lappend new_flops [list $flop $sibling]
   } else {
     set flop [dict get $by_name $name]
-    set old [[$flop findITerm D] getNet]
-    [$flop findITerm D] disconnect
-    lappend changed_d_nets $old
+    dict set changed_flops $name $flop
   }
   dict set anchors $name [$flop getLocation]
   dict set flops $name $flop
@@ -230,6 +233,7 @@ dict for {name source} $boundary {
 
 foreach register $registers {
   lassign $register name kind master pins
+  if {$kind ne "new"} continue
   set d_net [dict get $pins D]
   if {[dict exists $boundary_nets $d_net]} {
     [[dict get $flops $name] findITerm D] connect [dict get $boundary_nets $d_net]
@@ -254,46 +258,143 @@ foreach cell $cells {
 }
 global_connect
 
-# SWEEP
-# The changed registers' old cones are removed from their D nets back, gate by gate, while a gate drives nothing.
-# Nets are held by name, since one can be reached twice and be gone the second time.
-set removed {}
-set swept_nets [dict create]
-set work [lmap net $changed_d_nets {$net getName}]
-while {[llength $work] > 0} {
-  set net [$block findNet [lindex $work 0]]
-  set work [lrange $work 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
+# READ PATCH
+# Release 1.1 changes the next state of the read data bits 15:0 and of the error flag only for a read of offset
+# 0x028, which answered with zeros and an error before:
+#   sel        = capture && !apb_pwrite && apb_paddr[11:2] == 10
+#   D'[i]      = D[i] || (sel && lost_requests[i])       for i = 0 to 15
+#   pslverr'   = pslverr && !sel
+# with capture = apb_psel && !(apb_penable && apb_reset_n), as in the slave's transfer, and D and pslverr the
+# released cones' values. A write to 0x028 still gets the error, and every other offset reads as before, so these
+# are the patched RTL's functions; sign-off's equivalence check against the resynthesized netlist proves it. The
+# released cones keep all their loads, so no gate is left without one.
+#
+# Each gate goes in where the released cone ends, ahead of the buffers that carry its value to the flop: most read
+# data flops stand at the south pins, 140 um from the multiplexer in the spine, and the released layout already
+# buffers that distance. The new terms then stay beside the new register.
+set patch_cells {}
+proc patch_gate {name master pins} {
+  global block prefix patch_cells
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}read_$name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
   }
-  if {$loads > 0} continue
-  if {$driver ne ""} {
-    if {[$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} continue
-    foreach iterm [$driver getITerms] {
-      set input [$iterm getNet]
-      if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
-        lappend work [$input getName]
-        dict set swept_nets [$input getName] 1
-      }
-    }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-  }
-  dict unset swept_nets [$net getName]
-  odb::dbNet_destroy $net
+  lappend patch_cells $inst
+  return $inst
 }
+# A net is named apart from the gate that drives it, since a netlist holds both names in one space.
+proc patch_wire {name} {
+  global block prefix
+  return [odb::dbNet_create $block ${prefix}read_${name}_net]
+}
+
+# The input pin at which a register's cone ends: from the D pin back through buffers that drive nothing else.
+proc cone_end {flop} {
+  set iterm [$flop findITerm D]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set iterm [$inst findITerm A]
+  }
+  return $iterm
+}
+
+# The select, from the copies of the APB inputs nearest the given place. The APB reset is the net that
+# apb_pready's output buffer copies.
+proc read_select {tag x y} {
+  global block
+  set ::select_x $x
+  set ::select_y $y
+  set ready_buffer [[[[$block findBTerm apb_pready] getNet] getFirstOutput] getInst]
+  set apb_reset [nearest_copy [[$ready_buffer findITerm A] getNet] $x $y]
+  set access [patch_wire access_$tag]
+  patch_gate access_$tag NAND2x1_ASAP7_75t_R [list A [select_port apb_penable] B $apb_reset Y $access]
+  set high [patch_wire high_$tag]
+  patch_gate high_$tag OR4x1_ASAP7_75t_R [list A [select_port {apb_paddr[11]}] B [select_port {apb_paddr[10]}] \
+    C [select_port {apb_paddr[9]}] D [select_port {apb_paddr[8]}] Y $high]
+  set low [patch_wire low_$tag]
+  patch_gate low_$tag OR5x1_ASAP7_75t_R [list A [select_port {apb_paddr[7]}] B [select_port {apb_paddr[6]}] \
+    C [select_port {apb_paddr[4]}] D [select_port {apb_paddr[2]}] E [select_port apb_pwrite] Y $low]
+  set zeros [patch_wire zeros_$tag]
+  patch_gate zeros_$tag NOR2x1_ASAP7_75t_R [list A $high B $low Y $zeros]
+  set select [patch_wire select_$tag]
+  patch_gate select_$tag AND5x1_ASAP7_75t_R [list A [select_port apb_psel] B $access C [select_port {apb_paddr[5]}] \
+    D [select_port {apb_paddr[3]}] E $zeros Y $select]
+  return $select
+}
+proc select_port {name} {
+  global block select_x select_y
+  return [nearest_copy [[$block findBTerm $name] getNet] $select_x $select_y]
+}
+proc place_of {iterm} {
+  return [[[[$iterm getNet] getFirstOutput] getInst] getLocation]
+}
+
+proc changed_flop {pattern} {
+  global changed_flops
+  set found [dict filter $changed_flops key $pattern]
+  if {[dict size $found] != 1} {
+    utl::error FLW 22 "The read patch finds [dict size $found] registers for $pattern"
+  }
+  return [lindex [dict values $found] 0]
+}
+proc new_flop {pattern} {
+  global flops
+  set found [dict filter $flops key $pattern]
+  if {[dict size $found] != 1} {
+    utl::error FLW 23 "The read patch finds [dict size $found] new registers for $pattern"
+  }
+  return [lindex [dict values $found] 0]
+}
+
+# ERROR FLAG
+# The select is made beside the error flag, where the APB inputs enter, since only there do all of them have
+# copies: in the spine the released multiplexer reads copies of the address alone.
+set end [cone_end [changed_flop "u_registers.apb_pslverr\$*"]]
+lassign [place_of $end] x y
+set select [read_select error $x $y]
+set select_n [patch_wire select_n_error]
+patch_gate select_n_error INVx1_ASAP7_75t_R [list A $select Y $select_n]
+set old [$end getNet]
+$end disconnect
+set error [patch_wire error]
+patch_gate error AND2x2_ASAP7_75t_R [list A $old B $select_n Y $error]
+$end connect $error
+
+# READ DATA
+# One buffer carries the select into the spine, where two inverters share the sixteen terms, bits 0 to 7 and
+# 8 to 15. The new register's flop holds its bit inverted (QN), so each term is a NOR with the inverted select.
+set far [patch_wire select_far]
+patch_gate select_far BUFx6f_ASAP7_75t_R [list A $select Y $far]
+set select_n [list [patch_wire select_n_0] [patch_wire select_n_1]]
+patch_gate select_n_0 INVx2_ASAP7_75t_R [list A $far Y [lindex $select_n 0]]
+patch_gate select_n_1 INVx2_ASAP7_75t_R [list A $far Y [lindex $select_n 1]]
+for {set bit 0} {$bit < 16} {incr bit} {
+  set end [cone_end [changed_flop "u_registers.apb_prdata\\\[$bit\\\]\$*"]]
+  set count [[[new_flop "u_status_transfer.lost_requests\\\[$bit\\\]\$*"] findITerm QN] getNet]
+  set old [$end getNet]
+  $end disconnect
+  set term [patch_wire term_$bit]
+  patch_gate term_$bit NOR2x1_ASAP7_75t_R [list A [lindex $select_n [expr {$bit / 8}]] B $count Y $term]
+  set data [patch_wire data_$bit]
+  patch_gate data_$bit OR2x2_ASAP7_75t_R [list A $old B $term Y $data]
+  $end connect $data
+}
+if {[dict size $changed_flops] != 17} {
+  utl::error FLW 24 "The read patch covers 17 registers, the cones list [dict size $changed_flops]"
+}
+lappend new_cells {*}$patch_cells
+global_connect
+set removed {}
 
 # PLACEMENT
 # Each new gate starts at the mean place of the pins on its nets, with released cells and the registers fixed,
-# and a few rounds of averaging pull chains of new gates between their ends. Legalization then moves only new
-# cells, into the row gaps that the fill left.
+# and a few rounds of averaging pull chains of new gates between their ends. On a released net only the driver
+# counts, since the gate taps the signal there and the net's other loads may be far away. Legalization then
+# moves only new cells, into the row gaps that the fill left.
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed $inst 1
@@ -308,7 +409,11 @@ for {set round 1} {$round <= 20} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      if {[dict exists $start_nets [$net getName]] && [$net getFirstOutput] ne "NULL" && [$iterm isInputSignal]} {
+        set others [list [$net getFirstOutput]]
+      }
+      foreach other $others {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         if {![dict exists $placed $other_inst]} continue
@@ -325,7 +430,19 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 
+# Stretches of rows where released wires take two or more of the six M2 tracks are blocked while the new cells
+# are legalized, within 30 um of where the averaging put them (see block_held_tracks). Allowing two held tracks
+# over a new cell left three violations that the held-wiring route did not clear (Release 1.1 record).
+set held_track_limit 2
+set xs [lmap inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {lindex [$inst getLocation] 0}]
+set ys [lmap inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {lindex [$inst getLocation] 1}]
+set track_window [list [expr {[tcl::mathfunc::min {*}$xs] - 30000}] [expr {[tcl::mathfunc::min {*}$ys] - 30000}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + 30000}] [expr {[tcl::mathfunc::max {*}$ys] + 30000}]]
+set m2_pitch [[[[ord::get_db] getTech] findLayer M2] getPitch]
+set blockages [block_held_tracks $held_track_limit $m2_pitch $track_window]
+utl::report "ECO patch: [llength $blockages] row stretches under held M2 tracks blocked for legalization"
 detailed_placement
+free_blockages $blockages
 check_placement -verbose
 
 # SCAN
@@ -345,11 +462,11 @@ foreach pair $new_flops {
 # routing, while released logic is held.
 set handle [open $out_dir/reports/eco_cells.txt w]
 foreach inst $new_cells {
-  puts $handle "added [$inst getName] [[$inst getMaster] getName]"
+  puts $handle [list added [$inst getName] [[$inst getMaster] getName]]
 }
 foreach pair $new_flops {
   lassign $pair flop sibling
-  puts $handle "added [$flop getName] [[$flop getMaster] getName] sibling [$sibling getName]"
+  puts $handle [list added [$flop getName] [[$flop getMaster] getName] sibling [$sibling getName]]
 }
 close $handle
 
@@ -363,9 +480,15 @@ estimate_parasitics -placement
 report_stage patch_placed
 # Timing is repaired after routing, on extracted parasitics: placement estimates of the released nets showed hold
 # misses of up to 19 ps that their real wires do not have.
+# As in the top's own ECO stage, repair keeps a slew margin and leaves out the smallest buffers.
 hold_released [read_added]
-repair_design -slew_margin 0
+set_dont_use [get_lib_cells $eco_design_dont_use]
+repair_design -slew_margin $slew_margin
+unset_dont_use [get_lib_cells $eco_design_dont_use]
+set_dont_use [get_lib_cells $dont_use_cells]
+set blockages [block_held_tracks $held_track_limit $m2_pitch $track_window]
 detailed_placement
+free_blockages $blockages
 check_placement -verbose
 free_released
 check_released $before [read_added]
@@ -375,21 +498,21 @@ set added [read_added]
 set handle [open $out_dir/reports/eco_cells.txt a]
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]] && ![dict exists $added [$inst getName]]} {
-    puts $handle "added [$inst getName] [[$inst getMaster] getName] repair"
+    puts $handle [list added [$inst getName] [[$inst getMaster] getName] repair]
   }
 }
 foreach name $removed {
-  puts $handle "removed $name"
+  puts $handle [list removed $name]
 }
 close $handle
-utl::report "ECO patch: [llength $new_flops] flops and [llength $new_cells] gates added, [llength $removed] gates\
-  removed, [dict size $new_nets] nets created"
+utl::report "ECO patch: [llength $new_flops] flops and [llength $new_cells] gates added\
+  ([llength $patch_cells] of them the read patch), [llength $removed] gates removed, [dict size $new_nets] nets created"
 
 # RESULT
 # Only nets with a new, moved or lost pin lose their wires, and the ECO route takes up just those.
-# The nets that lost a swept gate, and the changed registers' D nets, count too.
+# The registers' D nets count too.
 set unwired [unwire_changed $before]
-set extra [dict keys $swept_nets]
+set extra {}
 foreach register $registers {
   lappend extra [[[dict get $flops [lindex $register 0]] findITerm D] getNet] getName]
 }

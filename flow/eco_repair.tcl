@@ -25,18 +25,37 @@ report_clock_skew -digits 1
 # REPAIR
 # Extracted parasitics show what the global routes hid. A round runs only where the routed patch still misses, and
 # its changed nets go to the ECO route again.
+# Released cells are locked while repair legalizes, so that only the patch's cells and repair's buffers move. A
+# second round frees the released logic on paths that still miss, for Vt swaps and hold buffers only.
 set before [pin_snapshot]
 set added [read_added]
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 if {[eco_misses]} {
   hold_released $added
   repair_patch
   free_released
   check_released $before $added
 }
+if {[eco_misses]} {
+  hold_released $added
+  open_missing_paths
+  repair_patch vt_swap
+  free_released
+  check_released $before $added
+}
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
 set handle [open $out_dir/reports/eco_repair_cells.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
-    puts $handle "added [$inst getName] [[$inst getMaster] getName] repair"
+    puts $handle [list added [$inst getName] [[$inst getMaster] getName] repair]
   }
 }
 close $handle

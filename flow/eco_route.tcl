@@ -1,61 +1,82 @@
 set checkpoint $::env(ECO_STAGE)
 source flow/load.tcl
+source flow/eco_wires.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ECO ROUTE
-# The nets to route are those without wires. The detailed router also rips up and reroutes neighbours of the new
-# wiring, clock nets among them, and the stage reports how many wires it changed. Holding every other net as special
-# wiring in a scratch design did not converge: 7,733 violations after the first iteration and still 4,121 after
-# the third, where the same nets in the database itself reached none in nine.
+# The nets to route are those without wires: the nets whose pins changed, which the patch and repair stages
+# unwired. The detailed router, run in the database, also rips up and reroutes their neighbours, clock trunks among
+# them (trial 17b of the Release 1.1 record: 46 of 534 clock nets), so these nets are routed in a scratch design in
+# which every other wire is held as special wiring (flow/eco_held_route.tcl). Their wiring is then copied into the
+# database, and the DEF of the result is compared with both inputs: a routed net must carry the scratch design's
+# wiring, and every other net its wiring from before.
 set block [ord::get_db_block]
+set stage_dir $out_dir/eco_route_$checkpoint
+file delete -force $stage_dir
+file mkdir $stage_dir
 
-proc wire_points {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  while {[set op [$decoder next]] != 12} {
-    if {$op == 4 || $op == 5} {
-      lappend points [lrange [$decoder getPoint] 0 1]
-    } elseif {$op == 0} {
-      lappend points [[$decoder getLayer] getName]
-    }
-  }
-  return $points
-}
-
-set before [dict create]
+set to_route {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  dict set before [$net getName] [wire_points [$net getWire]]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend to_route [$net getName]
+  }
 }
-utl::report "ECO route: [expr {[llength [$block getNets]] - [dict size $before]}] nets without wires"
+utl::report "ECO route: [llength $to_route] nets without wires"
+if {[llength $to_route] == 0} {
+  set handle [open $out_dir/reports/${checkpoint}_rewired.txt w]
+  puts $handle "nets routed: 0"
+  close $handle
+  write_db $out_dir/${checkpoint}_routed.odb
+  return
+}
 
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/congestion_$checkpoint.rpt
-eco_detailed_route -output_drc $out_dir/reports/${checkpoint}_drc.rpt -output_maze $out_dir/maze.log -verbose 1
+write_def $stage_dir/held.def
+set ::env(ECO_HELD_DEF) $stage_dir/held.def
+set ::env(ECO_ROUTED_DEF) $stage_dir/routed.def
+if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) -log $stage_dir/held_route.log \
+      flow/eco_held_route.tcl >& $stage_dir/held_route.out} message]} {
+  utl::error FLW 32 "The held-wiring route failed, see $stage_dir/held_route.log: $message"
+}
+
+# The router's own DRC report must list nothing.
+set handle [open $stage_dir/held_route_drc.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+if {$violations > 0} {
+  utl::error FLW 33 "The held-wiring route left $violations violations, see $stage_dir/held_route_drc.rpt"
+}
+
+# WIRING INTO THE DATABASE
+set handle [open $stage_dir/routed.def.nets]
+set routed_names [split [string trim [read $handle]] \n]
+close $handle
+if {[lsort $routed_names] ne [lsort $to_route]} {
+  utl::error FLW 34 "The scratch design routed other nets than the database lacks wires for"
+}
+set routed [def_net_routes $stage_dir/routed.def]
+foreach name $routed_names {
+  encode_paths [$block findNet $name] [def_paths [dict get $routed $name]]
+}
+
+# CHECK
+write_def $stage_dir/result.def
+set result [def_net_routes $stage_dir/result.def]
+set before [def_net_routes $stage_dir/held.def]
+set wrong [compare_routes $result $before $routed $routed_names]
+if {[llength $wrong] > 0} {
+  utl::error FLW 35 "ECO route: [llength $wrong] nets differ from their intended wiring: [lrange $wrong 0 9]"
+}
 if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
   utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
 }
-
-# REWIRED NETS
-set signal 0
-set clock {}
-dict for {name data} $before {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_points [$net getWire]] ne $data} {
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      lappend clock $name
-    } else {
-      incr signal
-    }
-  }
-}
 set handle [open $out_dir/reports/${checkpoint}_rewired.txt w]
-puts $handle "signal nets rewired: $signal"
-puts $handle "clock nets rewired: [llength $clock]"
-foreach name $clock {
-  puts $handle "clock $name"
+puts $handle "nets routed: [llength $routed_names]"
+puts $handle "other nets whose wiring changed: 0 (compared in DEF with the wiring before the route)"
+foreach name [lsort $routed_names] {
+  puts $handle "routed $name"
 }
 close $handle
-utl::report "ECO route: the router changed the wires of $signal signal nets and [llength $clock] clock nets that had wires"
+utl::report "ECO route: [llength $routed_names] nets routed, every other net's wiring unchanged"
 
 write_db $out_dir/${checkpoint}_routed.odb

@@ -90,8 +90,9 @@ from = ["u_status_transfer.hold"]
 reason = "line counts are held until the free-running handshake acknowledges them, and taken on the synchronized request"
 
 # RELEASE 1.1
-# The ECO starts from release 1.0's routed top. Fill is taken out and put in again around the new cells, and the
-# changed registers' old cones are removed gate by gate once they drive nothing.
+# The ECO starts from release 1.0's routed top. Fill is taken out and put in again around the new cells. The changed
+# registers keep their released cones, with a read patch at each cone's end, so no gate is left without a load and
+# none is removed; every start cell keeps its place, and nothing needs an exception.
 [frozen]
 start = "build/top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -99,7 +100,8 @@ except = []
 reason = ""
 
 # Estimate before the first ECO run: 817 cells in the copied cones and new flops, and up to 83 more for hold and
-# slew repair on the new nets, so 900. The bound is one and a half times that.
+# slew repair on the new nets, so 900. The bound is one and a half times that. The read patch that replaced the
+# copied read multiplexer adds fewer cells (Release 1.1 record); the estimate and the bound stand as written.
 [[goal]]
 figure = "cells_added"
 max = 1350

@@ -121,7 +121,7 @@ proc eco_misses {} {
 
 # Each kind of repair runs only where extracted timing misses. repair_design rates routed nets on wire-load
 # estimates (EST-0027), so run on a clean patch it only buffered nets that had no slew to mend.
-proc repair_patch {{setup_moves vt_swap,sizeup,swap}} {
+proc repair_patch {{setup_moves vt_swap,sizeup,swap} {rerouted {}}} {
   global setup_margin hold_margin slew_margin eco_design_dont_use
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     set_dont_use [get_lib_cells $eco_design_dont_use]
@@ -138,7 +138,12 @@ proc repair_patch {{setup_moves vt_swap,sizeup,swap}} {
   if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin
   }
+  # Repair's cells are legalized away from rows under held M2 tracks, like the patch's (eco_insert.tcl).
+  set core [[ord::get_db_block] getCoreArea]
+  set pitch [[[[ord::get_db] getTech] findLayer M2] getPitch]
+  set blockages [block_held_tracks 2 $pitch [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $rerouted]
   detailed_placement
+  free_blockages $blockages
   check_placement -verbose
   global_connect
 }
@@ -176,13 +181,21 @@ proc open_missing_paths {} {
 # short lay in the middle of the spine, where three to five of a row's six M2 tracks were taken by released wires
 # over the new cells. These hard placement blockages cover each stretch of a row over which at least `threshold`
 # of its M2 tracks carry a released wire or via (widened by `margin` on both ends), within `window` (x0 y0 x1 y1)
-# of the core, so that the legalizer moves new cells to where tracks are free. free_blockages takes them out again.
-proc block_held_tracks {threshold margin window} {
+# of the core, so that the legalizer moves new cells to where tracks are free. Nets named in `ignored`, which are
+# to be routed again, do not count. free_blockages takes the blockages out again.
+proc block_held_tracks {threshold margin window {ignored {}}} {
   set block [ord::get_db_block]
+  set skip [dict create]
+  foreach name $ignored {
+    dict set skip $name 1
+  }
   lassign $window wx0 wy0 wx1 wy1
+  set first_row [[lindex [$block getRows] 0] getBBox]
+  set row_y0 [$first_row yMin]
+  set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
   set spans [dict create]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -201,7 +214,9 @@ proc block_held_tracks {threshold margin window} {
         }
         set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
         if {$y < $wy0 || $y > $wy1 || [$shape xMax] < $wx0 || [$shape xMin] > $wx1} continue
-        dict lappend spans $y [list [expr {[$shape xMin] - $margin}] [expr {[$shape xMax] + $margin}]]
+        # Spans are kept by row, rows being of one height from the first row's bottom.
+        set row_y [expr {$row_y0 + (($y - $row_y0) / $row_height) * $row_height}]
+        dict lappend spans $row_y $y [list [expr {[$shape xMin] - $margin}] [expr {[$shape xMax] + $margin}]]
       }
     }
   }
@@ -212,8 +227,14 @@ proc block_held_tracks {threshold margin window} {
     set ry1 [$box yMax]
     if {$ry1 < $wy0 || $ry0 > $wy1 || [$box xMax] < $wx0 || [$box xMin] > $wx1} continue
     # Each track's spans are merged first, so that a track counts once.
+    set by_track [dict create]
+    if {[dict exists $spans $ry0]} {
+      foreach {y span} [dict get $spans $ry0] {
+        dict lappend by_track $y $span
+      }
+    }
     set events {}
-    dict for {y list} $spans {
+    dict for {y list} $by_track {
       if {$y <= $ry0 || $y >= $ry1} continue
       set merged {}
       foreach span [lsort -integer -index 0 $list] {

@@ -445,6 +445,76 @@ detailed_placement
 free_blockages $blockages
 check_placement -verbose
 
+# CLOCK LEAVES
+# Legalization can move a new flop well away from its sibling, and a stub from the sibling's leaf then breaks the
+# clock slew limit: 66 ps against 60 at TT on one leaf of the register clock, 27 um from the flop, on the first
+# layout. Once placed, each new flop therefore hangs on the leaf of the same clock, root and phase whose nearest
+# register is nearest to it. A leaf is a net that drives register clock pins; it is traced up through buffers and
+# inverters to its root.
+proc clock_root {net} {
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm QN] ne "NULL"} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] > 0} {
+    dict set leaves $net [list [clock_root $net] $sinks]
+  }
+}
+set new_flop_set [dict create]
+foreach pair $new_flops {
+  dict set new_flop_set [lindex $pair 0] 1
+}
+set leaf_moves 0
+foreach pair $new_flops {
+  lassign $pair flop sibling
+  set own [[$flop findITerm CLK] getNet]
+  set root [lindex [dict get $leaves $own] 0]
+  lassign [$flop getLocation] x y
+  set best $own
+  set best_distance ""
+  dict for {net leaf} $leaves {
+    lassign $leaf leaf_root sinks
+    if {$leaf_root ne $root} continue
+    foreach sink $sinks {
+      if {[dict exists $new_flop_set $sink]} continue
+      lassign [$sink getLocation] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne $own} {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $best
+    incr leaf_moves
+  }
+}
+utl::report "ECO patch: $leaf_moves new flops moved to a nearer clock leaf"
+
 # SCAN
 # A new flop goes into its sibling's chain just ahead of the sibling, so each chain grows by the new flops of its
 # registers and no scan port moves.

@@ -29,6 +29,15 @@ report_clock_skew -digits 1
 # second round frees the released logic on paths that still miss, for Vt swaps and hold buffers only.
 set before [pin_snapshot]
 set added [read_added]
+# The patch's nets, which a repair that changes anything routes again (see below).
+set patch_nets {}
+set handle [open $out_dir/reports/patch_rewired.txt]
+foreach line [split [read $handle] \n] {
+  if {[lindex $line 0] eq "routed"} {
+    lappend patch_nets [lindex $line 1]
+  }
+}
+close $handle
 set status [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $added [$inst getName]]} {
@@ -38,14 +47,14 @@ foreach inst [$block getInsts] {
 }
 if {[eco_misses]} {
   hold_released $added
-  repair_patch
+  repair_patch vt_swap,sizeup,swap $patch_nets
   free_released
   check_released $before $added
 }
 if {[eco_misses]} {
   hold_released $added
   open_missing_paths
-  repair_patch vt_swap
+  repair_patch vt_swap $patch_nets
   free_released
   check_released $before $added
 }
@@ -59,7 +68,19 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-utl::report "ECO repair: [unwire_changed $before] nets to route"
+# Where repair changed anything, the patch's own nets are routed again with the repair's, so that the route holds
+# only released wires: with the patch's wires held as well, the router did not clear the new hold buffers' pins.
+set unwired [unwire_changed $before]
+if {$unwired > 0} {
+  foreach name $patch_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+}
+utl::report "ECO repair: $unwired nets to route"
 
 # RESULT
 write_db $out_dir/repair.odb

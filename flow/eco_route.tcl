@@ -74,7 +74,7 @@ set handle [open $out_dir/reports/${checkpoint}_rewired.txt w]
 puts $handle "nets routed: [llength $routed_names]"
 puts $handle "other nets whose wiring changed: 0 (compared in DEF with the wiring before the route)"
 foreach name [lsort $routed_names] {
-  puts $handle "routed $name"
+  puts $handle [list routed $name]
 }
 close $handle
 utl::report "ECO route: [llength $routed_names] nets routed, every other net's wiring unchanged"

@@ -49,14 +49,14 @@ $(ECO_TOP)/patch.odb: $(ECO_TOP)/cones.tcl $(TOP)/final.odb $(ECO_DEPS) \
 	cp $(TOP)/final.odb $(ECO_TOP)/start.odb
 	$(ECO_RUN) -log $(ECO_TOP)/patch.log flow/eco_insert.tcl
 
-$(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(ECO_ROUTE_DEPS)
-	ECO_STAGE=patch $(ECO_RUN) -log $(ECO_TOP)/patch_route.log flow/eco_route.tcl
+$(ECO_TOP)/patch_routed.odb: $(ECO_TOP)/patch.odb $(TOP)/final.gds $(ECO_ROUTE_DEPS)
+	ECO_STAGE=patch ECO_START_DEF=$(TOP)/final.def $(ECO_RUN) -log $(ECO_TOP)/patch_route.log flow/eco_route.tcl
 
 $(ECO_TOP)/repair.odb: $(ECO_TOP)/patch_routed.odb $(ECO_DEPS) $(call stamps,flow/eco_repair.tcl flow/eco_common.tcl)
 	$(ECO_RUN) -log $(ECO_TOP)/repair.log flow/eco_repair.tcl
 
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/repair.odb $(ECO_ROUTE_DEPS)
-	ECO_STAGE=repair $(ECO_RUN) -log $(ECO_TOP)/repair_route.log flow/eco_route.tcl
+	ECO_STAGE=repair ECO_START_DEF=$(TOP)/final.def $(ECO_RUN) -log $(ECO_TOP)/repair_route.log flow/eco_route.tcl
 	cp $(ECO_TOP)/repair_routed.odb $@
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/eco.odb $(ECO_DEPS) $(call stamps,flow/fill.tcl)

@@ -13,9 +13,7 @@ if {[info exists slice_early_derate]} {
 }
 
 # EXTRACTED PATCH
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/patch_routed.spef
+# The route stage extracted its result after writing it, so the database here keeps the router's patches.
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/patch_routed.spef
 }

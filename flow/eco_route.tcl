@@ -67,6 +67,33 @@ set wrong [compare_routes $result $before $routed $routed_names]
 if {[llength $wrong] > 0} {
   utl::error FLW 35 "ECO route: [llength $wrong] nets differ from their intended wiring: [lrange $wrong 0 9]"
 }
+# Every net that no ECO stage has routed must also carry its wiring from release 1.0's final DEF, so that a stage
+# in between cannot have changed it unseen (extraction, for one, drops the router's patches from the database).
+set ecos $routed_names
+if {[file exists $out_dir/reports/patch_rewired.txt] && $checkpoint ne "patch"} {
+  set handle [open $out_dir/reports/patch_rewired.txt]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "routed"} {
+      lappend ecos [lindex $line 1]
+    }
+  }
+  close $handle
+}
+set start [def_net_routes $::env(ECO_START_DEF)]
+set is_eco [dict create]
+foreach name $ecos {
+  dict set is_eco $name 1
+}
+set changed {}
+dict for {name words} $result {
+  if {[dict exists $is_eco $name]} continue
+  if {![dict exists $start $name] || [dict get $start $name] ne $words} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] > 0} {
+  utl::error FLW 36 "ECO route: [llength $changed] nets that no ECO stage routed differ from release 1.0: [lrange $changed 0 9]"
+}
 if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
   utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
 }
@@ -80,3 +107,9 @@ close $handle
 utl::report "ECO route: [llength $routed_names] nets routed, every other net's wiring unchanged"
 
 write_db $out_dir/${checkpoint}_routed.odb
+
+# Parasitics for the next stage are extracted only after the database is written, since extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/${checkpoint}_routed.spef

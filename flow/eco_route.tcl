@@ -79,18 +79,7 @@ if {[file exists $out_dir/reports/patch_rewired.txt] && $checkpoint ne "patch"} 
   }
   close $handle
 }
-set start [def_net_routes $::env(ECO_START_DEF)]
-set is_eco [dict create]
-foreach name $ecos {
-  dict set is_eco $name 1
-}
-set changed {}
-dict for {name words} $result {
-  if {[dict exists $is_eco $name]} continue
-  if {![dict exists $start $name] || [dict get $start $name] ne $words} {
-    lappend changed $name
-  }
-}
+set changed [changed_since [def_net_routes $::env(ECO_START_DEF)] $result $ecos]
 if {[llength $changed] > 0} {
   utl::error FLW 36 "ECO route: [llength $changed] nets that no ECO stage routed differ from release 1.0: [lrange $changed 0 9]"
 }

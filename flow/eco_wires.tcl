@@ -185,3 +185,20 @@ proc compare_routes {result before routed routed_names} {
   }
   return $wrong
 }
+
+# The nets, other than those named in `routed`, whose wiring in the result differs from the start's or that the
+# start lacks.
+proc changed_since {start result routed} {
+  set is_routed [dict create]
+  foreach name $routed {
+    dict set is_routed $name 1
+  }
+  set changed {}
+  dict for {name words} $result {
+    if {[dict exists $is_routed $name]} continue
+    if {![dict exists $start $name] || [dict get $start $name] ne $words} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}

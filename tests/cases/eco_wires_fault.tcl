@@ -38,4 +38,32 @@ puts "eco_wires: with a moved point on $victim, the comparison names: $wrong"
 if {$wrong ne [list $victim]} {
   utl::error FLW 51 "eco_wires: the comparison missed the moved point"
 }
+odb::dbWire_destroy [$net getWire]
+encode_paths $net [def_paths $words]
+# A net that lost a router's patch (a RECT), as extraction leaves the database, must be named by the comparison
+# with the start, and a net listed as routed must not.
+set victim ""
+dict for {name words} $released {
+  set at [lsearch -exact $words RECT]
+  if {$at >= 6 && [lindex $words [expr {$at - 6}]] eq "NEW" && [lsearch -exact $replayed $name] < 0} {
+    set victim $name
+    break
+  }
+}
+set words [dict get $released $victim]
+set at [lsearch -exact $words RECT]
+set cut [lreplace $words [expr {$at - 6}] [expr {$at + 6}]]
+set net [$block findNet $victim]
+odb::dbWire_destroy [$net getWire]
+encode_paths $net [def_paths $cut]
+write_def $::env(OUT_DIR)/wires_patch.def
+set result [def_net_routes $::env(OUT_DIR)/wires_patch.def]
+set changed [changed_since $released $result {}]
+puts "eco_wires: with a patch taken from $victim, the comparison with the start names: $changed"
+if {$changed ne [list $victim]} {
+  utl::error FLW 52 "eco_wires: the comparison with the start missed the lost patch"
+}
+if {[llength [changed_since $released $result [list $victim]]] != 0} {
+  utl::error FLW 53 "eco_wires: the comparison with the start named a net listed as routed"
+}
 puts "eco_wires: PASS"

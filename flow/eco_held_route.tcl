@@ -19,10 +19,17 @@ foreach lef [concat [cell_lefs $vts] $macro_lefs $block_lefs] {
 }
 read_def $::env(ECO_HELD_DEF)
 set block [ord::get_db_block]
+source flow/eco_wires.tcl
+set tech [[ord::get_db] getTech]
+# The path iterator leaves out the router's patches (RECT), which the DEF gives relative to the point before them.
+set def_routes [def_net_routes $::env(ECO_HELD_DEF)]
 
 # HELD WIRING
-# Each routed signal or clock net becomes a special net whose segments and vias are special boxes of the same size.
+# Each routed signal or clock net becomes a special net whose segments, vias and patches are special boxes of the
+# same size. Without the patches, the router placed new wires against them unseen, and sign-off's routing check
+# found 21 shorts and 82 spacing errors (Release 1.1 record, trial 17k).
 set held 0
+set patches 0
 set to_route {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -54,11 +61,28 @@ foreach net [$block getNets] {
       }
     }
   }
+  foreach path [def_paths [dict get $def_routes [$net getName]]] {
+    lassign $path layer_name ops
+    set layer [$tech findLayer $layer_name]
+    foreach op $ops {
+      switch -- [lindex $op 0] {
+        point {
+          lassign [lrange $op 1 2] x y
+        }
+        rect {
+          lassign [lrange $op 1 end] dx1 dy1 dx2 dy2
+          odb::dbSBox_create $special $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+            [expr {$y + $dy2}] NONE
+          incr patches
+        }
+      }
+    }
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-utl::report "ECO held route: $held nets held as special wiring, [llength $to_route] nets to route"
+utl::report "ECO held route: $held nets held as special wiring with $patches patches, [llength $to_route] nets to route"
 if {[llength $to_route] == 0} {
   utl::error FLW 30 "ECO held route: no net to route"
 }

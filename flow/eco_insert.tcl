@@ -578,11 +578,124 @@ close $handle
 utl::report "ECO patch: [llength $new_flops] flops and [llength $new_cells] gates added\
   ([llength $patch_cells] of them the read patch), [llength $removed] gates removed, [dict size $new_nets] nets created"
 
+# A new cell whose own layout has metal on M2 (the flops, among others) shorts or crowds a held wire that runs over
+# that metal, and the router does not check two held shapes against each other: on trial 17k, sign-off found 5
+# shorts and 4 spacing errors between new flops and released wires. Legalizing these cells off every held wire
+# found no room within the legalizer's reach. The released signal nets whose M2 metal lies within one M2 pitch of
+# such a cell's M2 metal are therefore routed again with the changed nets.
+proc m2_boxes {inst} {
+  set master [$inst getMaster]
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M2"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  # Rows are R0 or MX, so a box is moved, and flipped in y on an MX row.
+  lassign [$inst getLocation] x y
+  set height [$master getHeight]
+  set placed {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$inst getOrient] eq "MX"} {
+      lappend placed [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]
+    } elseif {[$inst getOrient] eq "R0"} {
+      lappend placed [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    } else {
+      utl::error FLW 26 "New cell [$inst getName] stands in orientation [$inst getOrient]"
+    }
+  }
+  return $placed
+}
+# The cells' M2 boxes are kept by row, so that each wire is compared with the cells of its own rows only.
+set first_row [[lindex [$block getRows] 0] getBBox]
+set row_y0 [$first_row yMin]
+set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
+set m2_cells {}
+set m2_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} continue
+  set boxes [m2_boxes $inst]
+  if {[llength $boxes] > 0} {
+    lappend m2_cells [list $inst $boxes]
+    foreach box $boxes {
+      set row [expr {([lindex $box 1] - $row_y0) / $row_height}]
+      for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+        dict lappend m2_by_row $r $box
+      }
+    }
+  }
+}
+# Nets with a pin on a new cell are routed again anyway.
+set crowded [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set on_new 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_status [[$iterm getInst] getName]]} {
+      set on_new 1
+      break
+    }
+  }
+  if {$on_new} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set row [expr {([$shape yMin] - $row_y0) / $row_height}]
+      if {![dict exists $m2_by_row $row]} continue
+      foreach box [dict get $m2_by_row $row] {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] + $m2_pitch > $x0 && [$shape xMin] - $m2_pitch < $x1 \
+            && [$shape yMax] + $m2_pitch > $y0 && [$shape yMin] - $m2_pitch < $y1} {
+          dict set crowded [$net getName] $net
+        }
+      }
+    }
+  }
+}
+# A clock leaf, which drives register clock pins only, may be routed again like the leaves that take new flops; a
+# clock net higher in the tree may not.
+set freed {}
+dict for {name net} $crowded {
+  if {[$net getSigType] eq "CLOCK"} {
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [[$iterm getMTerm] getName] ne "CLK"} {
+        utl::error FLW 27 "Clock net $name, above the tree's leaves, runs over the M2 metal of a new cell"
+      }
+    }
+  }
+  lappend freed $name
+}
+utl::report "ECO patch: [llength $m2_cells] new cells with M2 in their layout, [llength $freed] released nets over it to route again"
+
 # RESULT
 # Only nets with a new, moved or lost pin lose their wires, and the ECO route takes up just those.
 # The registers' D nets count too.
 set unwired [unwire_changed $before]
-set extra {}
+set extra $freed
 foreach register $registers {
   lappend extra [[[dict get $flops [lindex $register 0]] findITerm D] getNet] getName]
 }

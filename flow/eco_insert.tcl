@@ -256,6 +256,28 @@ foreach cell $cells {
   }
   lappend new_cells $inst
 }
+
+# SCAN ENABLE
+# The new flops of one scan-enable net take it through one new buffer, so that the released net gains a single
+# load: with 32 new loads on two such nets, sign-off read 324.5 ps of slew on 15 released pins (limit 320 ps).
+set se_groups [dict create]
+foreach pair $new_flops {
+  set flop [lindex $pair 0]
+  dict lappend se_groups [[$flop findITerm SE] getNet] $flop
+}
+set se_count 0
+dict for {se_net group} $se_groups {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${prefix}scan_enable_$se_count]
+  set buffered [odb::dbNet_create $block ${prefix}scan_enable_${se_count}_net]
+  [$buffer findITerm A] connect $se_net
+  [$buffer findITerm Y] connect $buffered
+  foreach flop $group {
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect $buffered
+  }
+  lappend new_cells $buffer
+  incr se_count
+}
 global_connect
 
 # READ PATCH

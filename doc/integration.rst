@@ -669,8 +669,10 @@ Registers), as a functional ECO on release 1.0's top. For integration it changes
   the panel interface to leave at least 40 cycles between a line request and a following frame request. The RTL of
   release 1.0 behaves the same way.
 
-Release 1.1 is not released yet. Its layout is not finished, so no figure of timing, skew, insertion delay or power
-is given for it, and every figure in these notes is release 1.0's.
+Release 1.1 is not released yet: it has no full sign-off and no clean-checkout record, so every figure in these
+notes is release 1.0's. The last layout with a sign-off run (trial 17l
+in the Release 1.1 record) kept every released cell in place, added 249 cells and met setup by 4.4 ps at SS and hold
+by 2.1 ps at FF, but failed the routing and DRC checks; its figures are given there and are not release figures.
 
 Known weaknesses and what was not run
 -------------------------------------

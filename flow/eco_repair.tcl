@@ -23,36 +23,26 @@ report_clock_skew -digits 1
 # REPAIR
 # Extracted parasitics show what the global routes hid. A round runs only where the routed patch still misses, and
 # its changed nets go to the ECO route again.
-# Released cells are locked while repair legalizes, so that only the patch's cells and repair's buffers move. A
-# second round frees the released logic on paths that still miss, for Vt swaps and hold buffers only.
+# Every cell placed so far, the patch's too, is locked while repair legalizes, so that only repair's buffers move:
+# the patch's wires are held from here on. A second round frees the released logic on paths that still miss, for Vt
+# swaps and hold buffers only.
 set before [pin_snapshot]
 set added [read_added]
-# The patch's nets, which a repair that changes anything routes again (see below).
-set patch_nets {}
-set handle [open $out_dir/reports/patch_rewired.txt]
-foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] eq "routed"} {
-    lappend patch_nets [lindex $line 1]
-  }
-}
-close $handle
 set status [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]]} {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
 }
 if {[eco_misses]} {
   hold_released $added
-  repair_patch vt_swap,sizeup,swap $patch_nets
+  repair_patch vt_swap,sizeup,swap
   free_released
   check_released $before $added
 }
 if {[eco_misses]} {
   hold_released $added
   open_missing_paths
-  repair_patch vt_swap $patch_nets
+  repair_patch vt_swap
   free_released
   check_released $before $added
 }
@@ -66,18 +56,10 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-# Where repair changed anything, the patch's own nets are routed again with the repair's, so that the route holds
-# only released wires: with the patch's wires held as well, the router did not clear the new hold buffers' pins.
+# Only the nets that repair changed are routed again. (With the held wiring as special nets, the patch's own nets
+# had to go round again too, or the router did not clear the new hold buffers' pins; held as regular wiring, it
+# sees them.)
 set unwired [unwire_changed $before]
-if {$unwired > 0} {
-  foreach name $patch_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
-    }
-  }
-}
 utl::report "ECO repair: $unwired nets to route"
 
 # RESULT

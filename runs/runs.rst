@@ -217,15 +217,27 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0 (sign-off)
      - Release 1.0 from a clean checkout
    * - 17
-     - top, release 1.1 ECO on run 16's top (17a to 17d)
-     - cones copied, placed and repaired; routed with neighbours rewired (17b), not converged (17c), not finished (17d)
-     - 13,666
-     - 1,910.8
-     - -0.9 (placement estimate, 17d)
-     - -0.9
-     - not run on a routed patch
-     - not run
-     - 0 in 17b; 17c did not converge; 17d not finished
+     - top, release 1.1 ECO on run 16's top (17a to 17m)
+     - 17a to 17d: cones copied, not routed; 17e to 17m: read patch, held-wiring route, repair, fill, GDS; sign-off
+       in part on 17h and 17l
+     - 13,666 (17d); 13,504 (17l)
+     - 1,910.8 (17d); 1,898.9 (17l)
+     - +4.4 (17l, sign-off)
+     - 0.0
+     - +2.1 (FF, 17l, sign-off)
+     - 104 gcells (17d); none from 17e
+     - 69 corner-spacing errors (17l, sign-off)
+     - Release 1.1
+   * - 18
+     - top, release 1.1 ECO on run 15's top, held wiring as regular nets
+     - patch routed; repair routed in part, stopped
+     - 13,513 after repair
+     - 1,899.9 after repair
+     - -1.9 routed patch, +9.1 after repair with its buffers unrouted (flow)
+     - 0.0 after repair (flow)
+     - -9.4 (FF) routed patch, +1.4 after repair with its buffers unrouted (flow)
+     - none
+     - 0 on the changed nets in the patch route (router)
      - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every

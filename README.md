@@ -69,11 +69,11 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
   and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
   flat run is the reference.
-- Open, release 1.1 (signoff/pending, `release_1_1_layout`): the ECO's routing, repair, fill and sign-off on a
-  layout, the own checks on the changed top, its hand-off views and a clean-checkout record. Routing the changed nets
-  in the database rewires neighbours (46 of 534 clock nets in trial 17b), holding every other wire in a scratch
-  design did not converge (trial 17c), and 17d's route is held up by congestion in the middle of the spine, where every
-  register that the copied read multiplexer selects needs a second wire (runs/, Release 1.1).
+- Open, release 1.1 (signoff/pending, `release_1_1_layout`): a signed-off ECO layout, the own checks on the changed
+  top, its hand-off views and a clean-checkout record. The copied read multiplexer of the first plan overflowed the
+  spine (runs 17a to 17d); a read patch at the released cones' ends routes with every other wire held. Holding that
+  wiring as special nets hid corner spacing from the router (17l: 69 errors in sign-off); run 18 holds it as regular
+  nets without guides (runs/, Release 1.1).
 - Found while release 1.1's test was written: the interface note of release 1.0 said that a frame request abandons
   every unsent line 40 cycles before it is due, while the RTL takes each request and decides each burst 24 cycles
   ahead, so a burst that starts up to 17 cycles before the frame request is due is still sent. The note now gives
@@ -99,7 +99,8 @@ and the Guillemot-SCL integration notes describe the views.
 
 Release 1.1 adds `LOST_REQUESTS`, a count of the line requests that a full queue refused (interface note, section
 Registers), as a functional ECO on release 1.0's routed top. The slices do not change, and `make` still builds release
-1.0 from `rtl/` and `tb/` as before.
+1.0 from `rtl/` and `tb/` as before. Release 1.1 is not released: its layout stands (run 18, below), but it has no
+full sign-off and no clean-checkout record yet.
 
 - The RTL, bench and model change is `eco/release_1_1.patch`, which make applies to a copy in `build/release_1_1/src`.
   The bench gains a twelfth run, `test=lost`, which fails on release 1.0's RTL (the register answers with an error) and
@@ -109,13 +110,23 @@ Registers), as a functional ECO on release 1.0's routed top. The slices do not c
   configuration includes the same locked limits, keeps ports, pins, pin order, outline and the placement of every
   released cell through its `[frozen]` table, and bounds the cells added at 1,350, one and a half times the 900
   estimated before the first ECO run.
-- The ECO stages (`make eco-layout`) copy the changed registers' fan-in cones into release 1.0's final top database,
-  sweep the old cones, place the new cells beside their logic with every released cell held, hang the new flops on
-  the clock leaves and scan chains of released registers of the same role, route the changed nets and repair the
-  patch. The layout is not finished: the detailed route of the changed nets, which also rewires neighbours, did not
-  end within an hour on eight threads in run 17d, and the ECO's own sign-off on a layout has not run. The
-  function checks of the configuration pass on the patched copy (lock, design, bench with twelve runs, coverage,
-  mutants, faults; run 17). The record is in runs/ (Release 1.1).
+- The ECO stages (`make eco-layout`) copy the new registers' fan-in cones into release 1.0's final top database and
+  put a read patch of 42 gates at the ends of the changed registers' released cones, which sign-off's equivalence
+  check proves equal to the resynthesized netlist. Copying the changed registers' whole cones, as first planned,
+  overflowed the spine (runs 17a to 17d). New cells are legalized away from released M2 wires, the new flops hang on
+  the nearest leaf of their clock and join their siblings' scan chains, and only the nets whose pins changed (and
+  the released nets over a new flop's own M2 metal) are routed, in a scratch design where the router has guides for
+  those nets alone. The DEF of the result is compared with release 1.0 on every other net. Repair follows on
+  extracted parasitics, then fill and GDS.
+- Trial 17l, the last layout with a sign-off run (`--only`), passed equivalence, the frozen keeps, slack (setup
+  +4.4 ps at SS, hold +2.1 ps at FF), clocks and LVS with 249 cells added and none moved or removed, and failed
+  routing and DRC on 69 corner-spacing errors between held and new wires and electrical on 15 scan-enable pins at
+  324.5 ps. Run 18 (held wiring as regular nets, a buffer for each group of new scan-enable loads) routed the patch
+  with no violation on the changed nets and no other net changed, and was stopped in its repair route. No layout of
+  release 1.1 has given SIGNOFF PASS, and the own checks and views of release 1.1 have not run on a final layout.
+  The function checks of the configuration pass on the patched copy (lock, design, bench with twelve runs, coverage,
+  mutants, faults; run 17).
+- The record is in runs/ (Release 1.1).
 
 ## Using it
 
@@ -129,6 +140,7 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff         # every hand-off view of both levels in build/handoff, with a file list
     make eco-layout      # release 1.1: the patched sources, the ECO on release 1.0's top, GDS and views
     make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
+    make check-eco-wires # the ECO route's wiring copy and comparison, seen to fail on a moved point and a lost patch
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
     make signoff         # every level to GDS, then signoff and the project's own checks
 

@@ -137,14 +137,16 @@ Trials
      - the router gets guides for the nets to route alone and sees every other net's wiring as regular wiring, so it
        applies every rule to it, and stops after three iterations; its report may list only violations that touch
        no routed net and no new cell
-     - patch stage (the ECO stages run with make's commands on run 15's top, at commit 2a65a09 and the repair stage of
-       the next commit): 203 gates and 49 flops added, none removed, 23 released nets over new flops' M2 metal freed;
-       the route of 392 nets left no violation on them after three iterations (32 listed, all between the release's
-       own clock nets and the supply rails), and the DEF of the result equals release 1.0's on every other net. Repair
-       on extracted parasitics (setup -1.9 ps, hold -9.4 ps at FF): three hold buffers, then one released inverter to
-       SLVT and one more hold buffer. A first repair route that took the patch's 390 nets again left 10 violations on
-       changed nets after three iterations; routing only repair's 9 nets was in its second iteration when the
-       session's time ran out and was stopped, so run 18 has no final layout and no sign-off
+     - the ECO stages run with make's commands on run 15's top, scripts as landed at the end of this record's session:
+       203 gates and 49 flops added in the patch, 4 hold buffers in repair, none removed, one released inverter to
+       SLVT in place; 392 nets routed in the patch stage (23 of them released nets over new flops' M2 metal) and 9 in
+       repair, each route with no violation on the changed nets (32 listed among the release's own clock nets and the
+       rails) and the DEF equal to release 1.0's on every other net. Sign-off `--only logic,timing,layout,goals`: 19
+       checks pass, among them equiv, rtl, frozen, slack (setup +2.2 ps, hold +3.2 ps), clocks, electrical, IR, power
+       and placement; routing fails on 2 corner-spacing errors (M3 between a rerouted and a released net, M4 between a
+       released net and a new clock leaf with a non-default rule), which the router did not report; goals failed only
+       for want of the bench figure, which that run did not measure. DRC, LVS, the function checks and faults were not
+       run on it. The floorplan check passes on it (chain 33 640 flops, chain 35 615)
 
 Why 17d's route does not end
 ----------------------------
@@ -185,7 +187,7 @@ Cells and chains
      - the same estimate and goal
    * - cells added
      - 817 copied, 5 repair buffers before routing
-     - 203 gates and 49 flops in the patch stage, 4 hold buffers in repair
+     - 258 by sign-off's count (203 gates and 49 flops in the patch stage, hold buffers in repair)
    * - cells removed
      - 411, the old cones of the 17 changed registers
      - none
@@ -194,10 +196,11 @@ Cells and chains
      - one released inverter changed Vt in place (RVT to SLVT); none moved
    * - nets routed again
      - not finished
-     - 392 in the patch stage (23 of them released nets over new flops' M2 metal); repair's route not finished
+     - 399 by sign-off's count (392 in the patch stage, 23 of them released nets over new flops' M2 metal; 9 in
+       repair)
    * - top cells
      - 13,666 (13,255 released)
-     - 13,504 in 17l; run 18 not finished
+     - 13,513 (13,255 released)
 
 The new pixel-domain flops all stand beside registers of chain 33, which grows from 607 to 640 flops and so has an
 even number of inverting flops now. The 16 register-domain flops join chain 35, from 599 to 615. The floorplan check
@@ -244,7 +247,8 @@ What failed or was not run
 
 - The ECO's full sign-off has not run on any layout: the runs above used `--only`, and bench, coverage, mutants,
   gate-level simulation, faults and the record ran only on the patched sources (section Function checks). No
-  layout of release 1.1 has given SIGNOFF PASS. Run 18 was stopped in its repair route (section Trials).
+  layout of release 1.1 has given SIGNOFF PASS. Run 18's layout misses routing by 2 corner-spacing errors
+  (section Trials).
 - The project's own checks on the changed top ran in full only on trial 17h's layout (floorplan and scan targets
   and four-state pass; flat timing setup +3.9 ps at SS, hold +5.2 ps at SS and +2.1 ps at FF, and the known skew
   inside each slice, 32.2 to 32.3 ps at SS); that layout later proved to have lost the router's patches (17j), so

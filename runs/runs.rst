@@ -230,14 +230,14 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - Release 1.1
    * - 18
      - top, release 1.1 ECO on run 15's top, held wiring as regular nets
-     - patch routed; repair routed in part, stopped
-     - 13,513 after repair
-     - 1,899.9 after repair
-     - -1.9 routed patch, +9.1 after repair with its buffers unrouted (flow)
-     - 0.0 after repair (flow)
-     - -9.4 (FF) routed patch, +1.4 after repair with its buffers unrouted (flow)
+     - routed, repaired, filled, GDS; sign-off in part
+     - 13,513
+     - 1,900.9 (sign-off)
+     - +2.2 (sign-off)
+     - 0.0
+     - +3.2 (sign-off)
      - none
-     - 0 on the changed nets in the patch route (router)
+     - 2 corner-spacing errors (sign-off routing)
      - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every

@@ -121,9 +121,12 @@ full sign-off and no clean-checkout record yet.
 - Trial 17l, the last layout with a sign-off run (`--only`), passed equivalence, the frozen keeps, slack (setup
   +4.4 ps at SS, hold +2.1 ps at FF), clocks and LVS with 249 cells added and none moved or removed, and failed
   routing and DRC on 69 corner-spacing errors between held and new wires and electrical on 15 scan-enable pins at
-  324.5 ps. Run 18 (held wiring as regular nets, a buffer for each group of new scan-enable loads) routed the patch
-  with no violation on the changed nets and no other net changed, and was stopped in its repair route. No layout of
-  release 1.1 has given SIGNOFF PASS, and the own checks and views of release 1.1 have not run on a final layout.
+  324.5 ps. Run 18 (held wiring as regular nets, a buffer for each group of new scan-enable loads) changed no wire outside the
+  changed nets and passed 19 sign-off checks with `--only logic,timing,layout,goals` (setup +2.2 ps, hold +3.2 ps,
+  frozen keeps met; 258 cells added, none moved or removed, one
+  changed in Vt); its routing check fails on 2 corner-spacing errors, and DRC, LVS and the
+  function checks were not run on it. No layout of release 1.1 has given SIGNOFF PASS, and the own checks other
+  than the floorplan check and the views of release 1.1 have not run on a final layout.
   The function checks of the configuration pass on the patched copy (lock, design, bench with twelve runs, coverage,
   mutants, faults; run 17).
 - The record is in runs/ (Release 1.1).

@@ -263,3 +263,9 @@ What failed or was not run
   (32 in the patch stage of run 18); sign-off holds such nets to the LEF's spacing and did not flag them on
   release 1.0.
 - Release 1.1 has no clean-checkout record.
+
+Run 18's picture and sign-off excerpt
+-------------------------------------
+
+`runs/images/top_release_1_1_run18.png` is run 18's final GDS drawn by `flow/picture.py`, and
+`runs/release_1_1_run18_signoff.txt` is the excerpt of its partial sign-off.

@@ -202,3 +202,34 @@ proc changed_since {start result routed} {
   }
   return $changed
 }
+
+# The patches that the router added to a held net in the scratch design. The detailed router does not route a held
+# net, but it mends a corner or an end of line between a new wire and a held one by a patch on the held net: a path
+# of one point and one rectangle. `before` and `after` are the net's paths (def_paths) before and after the scratch
+# route. The taper flag, which the scratch design does not keep for the release's non-default rules, is left out of
+# the comparison. The result is the added paths; a held net that lost a path or gained anything other than a patch
+# stops the stage. flow/eco_route.tcl routes a patched net again rather than copying the patch.
+proc added_patches {name before after} {
+  set remaining [lmap path $before {lrange $path 0 1}]
+  set extra {}
+  foreach path $after {
+    set at [lsearch -exact $remaining [lrange $path 0 1]]
+    if {$at >= 0} {
+      set remaining [lreplace $remaining $at $at]
+    } else {
+      lappend extra $path
+    }
+  }
+  if {[llength $remaining] > 0} {
+    utl::error FLW 48 "Held net $name lost [llength $remaining] paths in the scratch route: [lrange $remaining 0 2]"
+  }
+  foreach path $extra {
+    set ops [lindex $path 1]
+    if {[llength $ops] != 2 || [lindex $ops 0 0] ne "point" || [llength [lindex $ops 0]] != 3
+        || [lindex $ops 1 0] ne "rect"} {
+      utl::error FLW 49 "Held net $name gained wiring other than a patch in the scratch route: $path"
+    }
+  }
+  return $extra
+}
+

@@ -1,7 +1,8 @@
 # The ECO route's wiring copy and its comparison (flow/eco_wires.tcl), on the released top. Every fifth signal net
 # and every clock net lose their wires and get them again from the released DEF; the comparison must then find no
 # net changed. One net is then written with a point moved by one grid step, and the comparison must name that net
-# and no other. ODB_IN and DEF_IN are the released top's database and its DEF, OUT_DIR the working folder.
+# and no other; one loses a router's patch, which the comparison with the start must name; and the search for
+# patches that the router added to held nets must find one and stop on other changes. ODB_IN and DEF_IN are the released top's database and its DEF, OUT_DIR the working folder.
 read_db $::env(ODB_IN)
 source flow/eco_wires.tcl
 set block [ord::get_db_block]
@@ -65,5 +66,30 @@ if {$changed ne [list $victim]} {
 }
 if {[llength [changed_since $released $result [list $victim]]] != 0} {
   utl::error FLW 53 "eco_wires: the comparison with the start named a net listed as routed"
+}
+
+# A held net that the router patched in the scratch design must be found, with the patch as the only addition; a
+# held net reordered, or with its taper flags lost, must not count as patched; a held net that lost a path or
+# gained a segment must stop the stage.
+set before [def_paths $cut]
+set after [def_paths $words]
+set extra [added_patches $victim $before $after]
+puts "eco_wires: patches found on $victim: $extra"
+if {[llength $extra] != 1 || [lindex $extra 0 1 1 0] ne "rect"} {
+  utl::error FLW 54 "eco_wires: the patch on $victim was not found"
+}
+set plain [lmap path [lreverse $before] {lreplace $path 2 2 0}]
+if {[llength [added_patches $victim $before $plain]] != 0} {
+  utl::error FLW 55 "eco_wires: a reordered net counted as patched"
+}
+puts "eco_wires: a lost path must stop the stage (error FLW-0048 expected)"
+if {![catch {added_patches $victim $before [lrange $after 1 end]} message] || $message ne "FLW-0048"} {
+  utl::error FLW 56 "eco_wires: a held net that lost a path was not stopped"
+}
+puts "eco_wires: a gained segment must stop the stage (error FLW-0049 expected)"
+set segment [list M4 [list [list point 0 0] [list point 360 0]] 0]
+if {![catch {added_patches $victim $before [concat $after [list $segment]]} message]
+    || $message ne "FLW-0049"} {
+  utl::error FLW 57 "eco_wires: a held net that gained a segment was not stopped"
 }
 puts "eco_wires: PASS"

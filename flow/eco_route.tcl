@@ -161,7 +161,8 @@ if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
   utl::error FLW 6 "Antenna violations after detailed routing, see $out_dir/reports/antennas.rpt"
 }
 set handle [open $out_dir/reports/${checkpoint}_rewired.txt w]
-puts $handle "nets routed: [llength $all_routed], in $round rounds"
+puts $handle "nets routed: [llength $all_routed]"
+puts $handle "routing rounds: $round"
 puts $handle "released nets routed again because the router patched them against new wiring: [llength $rerouted]"
 puts $handle "other nets whose wiring changed: 0 (compared in DEF with the wiring before each round)"
 foreach name [lsort $all_routed] {
@@ -171,7 +172,7 @@ foreach item $rerouted {
   puts $handle [list patched_and_routed_again {*}$item]
 }
 close $handle
-utl::report "ECO route: [llength $all_routed] nets routed in $round rounds, every other net's wiring unchanged"
+utl::report "ECO route: [llength $all_routed] nets routed, rounds: $round; every other net's wiring unchanged"
 
 write_db $out_dir/${checkpoint}_routed.odb
 

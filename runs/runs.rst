@@ -239,6 +239,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 2 corner-spacing errors (sign-off routing)
      - Release 1.1
+   * - 18b
+     - top, release 1.1 ECO on run 15's top, patched held nets routed again
+     - routed, repaired, filled, GDS; full sign-off (SIGNOFF PASS) and the own checks
+     - 13,535
+     - 1,900.9 (sign-off)
+     - +2.1 (sign-off)
+     - 0.0
+     - +3.2 (sign-off)
+     - none
+     - 0 (sign-off)
+     - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -13,6 +13,20 @@ guillemot,setup_slack_ns,0.001043
 guillemot,synth_cells,10237
 guillemot,timed_endpoints,12420
 guillemot,wire_length_um,231117
+guillemot-release_1_1,bench_gpixel_per_s,2.2419
+guillemot-release_1_1,cell_area_um2,1900.88
+guillemot-release_1_1,core_area_um2,171955
+guillemot-release_1_1,die_area_um2,173861
+guillemot-release_1_1,excepted_endpoints,2296
+guillemot-release_1_1,exceptions,14
+guillemot-release_1_1,hold_slack_ns,0.003219
+guillemot-release_1_1,max_delays_ns,10.889
+guillemot-release_1_1,period_ns,0.889
+guillemot-release_1_1,power_mw,408.649
+guillemot-release_1_1,setup_slack_ns,0.002062
+guillemot-release_1_1,synth_cells,10497
+guillemot-release_1_1,timed_endpoints,12616
+guillemot-release_1_1,wire_length_um,236290
 guillemot_slice,bench_gpixel_per_s,2.2419
 guillemot_slice,cell_area_um2,4147.72
 guillemot_slice,core_area_um2,17246.9

@@ -69,11 +69,10 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
   and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
   flat run is the reference.
-- Open, release 1.1 (signoff/pending, `release_1_1_layout`): a signed-off ECO layout, the own checks on the changed
-  top, its hand-off views and a clean-checkout record. The copied read multiplexer of the first plan overflowed the
-  spine (runs 17a to 17d); a read patch at the released cones' ends routes with every other wire held. Holding that
-  wiring as special nets hid corner spacing from the router (17l: 69 errors in sign-off); run 18 holds it as regular
-  nets without guides (runs/, Release 1.1).
+- Release 1.1's ECO layout (trial 18b) gives SIGNOFF PASS with its `[frozen]` keeps and goal; its clean-checkout
+  record is in runs/ (Release 1.1). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
+  17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
+  held net the router patched (runs/, Release 1.1).
 - Found while release 1.1's test was written: the interface note of release 1.0 said that a frame request abandons
   every unsent line 40 cycles before it is due, while the RTL takes each request and decides each burst 24 cycles
   ahead, so a burst that starts up to 17 cycles before the frame request is due is still sent. The note now gives
@@ -99,8 +98,7 @@ and the Guillemot-SCL integration notes describe the views.
 
 Release 1.1 adds `LOST_REQUESTS`, a count of the line requests that a full queue refused (interface note, section
 Registers), as a functional ECO on release 1.0's routed top. The slices do not change, and `make` still builds release
-1.0 from `rtl/` and `tb/` as before. Release 1.1 is not released: its layout stands (run 18, below), but it has no
-full sign-off and no clean-checkout record yet.
+1.0 from `rtl/` and `tb/` as before.
 
 - The RTL, bench and model change is `eco/release_1_1.patch`, which make applies to a copy in `build/release_1_1/src`.
   The bench gains a twelfth run, `test=lost`, which fails on release 1.0's RTL (the register answers with an error) and
@@ -116,19 +114,13 @@ full sign-off and no clean-checkout record yet.
   overflowed the spine (runs 17a to 17d). New cells are legalized away from released M2 wires, the new flops hang on
   the nearest leaf of their clock and join their siblings' scan chains, and only the nets whose pins changed (and
   the released nets over a new flop's own M2 metal) are routed, in a scratch design where the router has guides for
-  those nets alone. The DEF of the result is compared with release 1.0 on every other net. Repair follows on
-  extracted parasitics, then fill and GDS.
-- Trial 17l, the last layout with a sign-off run (`--only`), passed equivalence, the frozen keeps, slack (setup
-  +4.4 ps at SS, hold +2.1 ps at FF), clocks and LVS with 249 cells added and none moved or removed, and failed
-  routing and DRC on 69 corner-spacing errors between held and new wires and electrical on 15 scan-enable pins at
-  324.5 ps. Run 18 (held wiring as regular nets, a buffer for each group of new scan-enable loads) changed no wire outside the
-  changed nets and passed 19 sign-off checks with `--only logic,timing,layout,goals` (setup +2.2 ps, hold +3.2 ps,
-  frozen keeps met; 258 cells added, none moved or removed, one
-  changed in Vt); its routing check fails on 2 corner-spacing errors, and DRC, LVS and the
-  function checks were not run on it. No layout of release 1.1 has given SIGNOFF PASS, and the own checks other
-  than the floorplan check and the views of release 1.1 have not run on a final layout.
-  The function checks of the configuration pass on the patched copy (lock, design, bench with twelve runs, coverage,
-  mutants, faults; run 17).
+  those nets alone. A held net that the router patches against new wiring is routed again in a further round. The
+  DEF of the result is compared with release 1.0 on every other net. Repair follows on extracted parasitics, then
+  fill and GDS.
+- Trial 18b (a development run of the ECO stages on run 15's top) gave SIGNOFF PASS with
+  `signoff run signoff/guillemot_eco.toml` (31 checks; setup +2.1 ps at SS, hold +3.2 ps at FF; 258 cells added,
+  none removed or moved, one changed in Vt, 401 nets routed again; the goal on cells added is at most 1,350). The
+  project's own checks on it pass except the slices' internal skew in flat timing, which fails as on release 1.0.
 - The record is in runs/ (Release 1.1).
 
 ## Using it
@@ -143,7 +135,7 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff         # every hand-off view of both levels in build/handoff, with a file list
     make eco-layout      # release 1.1: the patched sources, the ECO on release 1.0's top, GDS and views
     make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
-    make check-eco-wires # the ECO route's wiring copy and comparison, seen to fail on a moved point and a lost patch
+    make check-eco-wires # the ECO route's wiring copy, comparison and patch search, seen to fail on broken wiring
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
     make signoff         # every level to GDS, then signoff and the project's own checks
 

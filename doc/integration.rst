@@ -669,8 +669,8 @@ Registers), as a functional ECO on release 1.0's top. For integration it changes
   the panel interface to leave at least 40 cycles between a line request and a following frame request. The RTL of
   release 1.0 behaves the same way.
 
-The figures that move, from sign-off of the development run of the ECO (trial 18b in the Release 1.1 record;
-the clean-checkout record of release 1.1 is in the same record): setup slack at SS +2.1 ps (release 1.0: +1.0 ps),
+The figures that move, from sign-off of release 1.1 (run 19 in the Release 1.1 record, whose layout is byte for
+byte that of the development run trial 18b): setup slack at SS +2.1 ps (release 1.0: +1.0 ps),
 hold slack at FF +3.2 ps (+4.1 ps), standard-cell area of the top 1,900.9 um2 (1,863.8 um2) with 258 cells added and
 none moved, wire length 236,290 um (231,117 um), power 408.65 mW (408.57 mW), sign-off's clock latency 528.9 ps
 (525.6 ps) and skew 45.8 ps (42.6 ps); IR drop is unchanged at 7.687 mV. In the flat run over both levels, hold at FF

@@ -276,12 +276,15 @@ record (its figures were written to `runs/signoff.csv` by this run) were not app
    * - item
      - release 1.0 (run 16)
      - release 1.1 (trial 18b)
-   * - setup slack, SS (sign-off)
-     - +1.0 ps
-     - +2.1 ps
-   * - hold slack, FF (sign-off)
-     - +4.1 ps
-     - +3.2 ps
+   * - setup slack, function mode, SS and FF (sign-off)
+     - +1.0 ps, +207.1 ps
+     - +2.1 ps, +203.2 ps
+   * - hold slack, function mode, SS and FF (sign-off)
+     - +6.5 ps, +4.1 ps
+     - +8.4 ps, +3.2 ps
+   * - setup slack, shift mode, SS and FF (sign-off)
+     - +4,807.4 ps, +5,285.8 ps
+     - +4,754.7 ps, +5,266.8 ps
    * - cells added, removed, resized, moved (`[frozen]`)
      - 
      - 258, 0, 1 (a released inverter to SLVT in place), 0
@@ -317,11 +320,13 @@ each slice (32.3 ps at SS and 30.3 ps at FF in function mode, against 30 ps); th
 What failed or was not run
 --------------------------
 
-- Sign-off figures above are those of trial 18b, a development run; the clean-checkout record of release 1.1 is
-  recorded separately in runs/. Sign-off's deck runs on a sample of windows (354 of 1,770).
+- `make signoff` did not run as one command at release 1.1's commit from an empty `build/`: run 19 ran its steps,
+  partly in parallel and after a `make layout` at the commit before (section Release 1.1 from a clean checkout).
+- Sign-off's deck runs on a sample of windows (354 of 1,770).
 - Flat timing fails the skew inside each slice, as on release 1.0 (signoff/pending, `slice_clock_skew`).
 - Hold at FF fell from +4.1 ps (release 1.0) to +3.2 ps in sign-off and from +4.1 to +2.8 ps in the flat run.
-- Hand-off views of release 1.1 were not built on trial 18b.
+- Hand-off views of release 1.1 were built in run 19 (`make handoff RELEASE=1.1`); they were not read back by
+  another tool there.
 - The departure from the method first planned: the changed registers' cones are patched, not copied (section The
   change).
 - Routing: besides the nets whose pins changed, released signal nets and clock leaves whose M2 metal crowds a new
@@ -331,6 +336,86 @@ What failed or was not run
 - The router's report keeps the release's own clock nets against their non-default spacing near the supply rails
   (25 in each stage of 18b); sign-off holds such nets to the LEF's spacing and did not flag them on release 1.0 or
   on 18b. The stage accepts a listed violation only if it touches no net routed in that stage and no new cell.
+
+Release 1.1 from a clean checkout (run 19)
+------------------------------------------
+
+Release 1.1 is commit df5a8ec. Run 19 built it from a clean clone with `build/` an empty link to a new folder, at
+eight threads, in two parts:
+
+- `make layout` on a clean clone of commit 17ffbbe (01:52 to 04:45 UTC), which built release 1.0's slice and top
+  from `rtl/`.
+- The checkout was then moved to df5a8ec. The files that differ between the two commits are the ECO route
+  (`flow/eco_route.tcl`, `flow/eco_wires.tcl`), its test (`tests/cases/eco_wires_fault.tcl`), the records, the README,
+  the integration notes, `signoff/pending` and `runs/signoff.csv`; none is an input of release 1.0's layout, and make,
+  which keys each stage on the content of its sources, rebuilt nothing of it. The steps of `make signoff` then ran in
+  parallel streams rather than in the target's one sequence: the slice and top sign-off beside `make eco-layout`,
+  then the ECO's sign-off beside the project's own checks of both releases, `make handoff RELEASE=1.1` and
+  `signoff run signoff/guillemot_eco.toml --release`. The shell running the steps was replaced by a second one
+  while `make eco-layout` ran; `make eco-layout` was run again afterwards to read its status, with nothing left to
+  do.
+
+So `make signoff` was not run as one command at df5a8ec from an empty `build/`; its steps were, on the same inputs.
+
+Release 1.0's final DEF of both levels and the slice's Liberty views are byte for byte those of run 16, and the
+GDS files differ from run 16's only in the date fields of their library and structure headers (149 and 178
+records, compared record by record). Release 1.1's final DEF, netlist and routed databases are byte for byte those
+of trial 18b, so the figures of section Trial 18b are run 19's as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - started (UTC)
+     - ended (UTC)
+     - result
+   * - `make layout` at 17ffbbe
+     - 01:52
+     - 04:45
+     - release 1.0's slice and top to GDS and views
+   * - `signoff run signoff/guillemot_slice.toml`
+     - 04:52
+     - 05:20
+     - SIGNOFF PASS, 29 checks
+   * - `make eco-layout`
+     - 04:52
+     - 05:50
+     - patch stage routed 392 nets and then, in a second round, the 3 held nets that the router had patched; repair
+       routed 9 nets in one round; fill, GDS and views
+   * - `signoff run signoff/guillemot.toml`
+     - 05:20
+     - 06:30
+     - SIGNOFF PASS, 30 checks
+   * - `make handoff RELEASE=1.1`
+     - 05:50
+     - 05:57
+     - 27 views and `FILES.txt` in `build/release_1_1/handoff`
+   * - `make -k checks` (release 1.0), `make check-floorplan LEVEL=top`, `make check-eco-wires`
+     - 05:50
+     - 06:22
+     - as in run 16: everything passes but flat timing's skew inside each slice (32.3 ps at SS, 30.3 ps at FF);
+       the wiring check passes
+   * - `signoff run signoff/guillemot_eco.toml`
+     - 05:50
+     - 06:40
+     - SIGNOFF PASS, 32 checks (the record check now compares with trial 18b's figures, all equal)
+   * - `make -k checks LEVEL=top BUILD_DIR=build/release_1_1 RTL_DIR=build/release_1_1/src/rtl`
+     - 06:22
+     - 06:48
+     - floorplan and scan targets, four-state, the other targets and the scan shift through all 36 chains pass;
+       flat timing passes every item that it passes on release 1.0, with the figures of trial 18b, and fails only
+       the skew inside each slice
+   * - `signoff run signoff/guillemot_eco.toml --release`
+     - 05:57
+     - 06:46
+     - SIGNOFF PASS with the release bars, 32 checks
+
+The slice and top sign-off ran with `-j 4`, the others as the Makefile gives them. The floorplan check of release
+1.0's top reads chain 33 with 607 flops and chain 35 with 599, and that of release 1.1 640 and 615.
+
+`runs/images/top_release_1_1_run19.png` is run 19's final GDS of release 1.1 drawn by `flow/picture.py`, with the top's
+cells in the spine between the two rows of slices. `runs/release_1_1_run19_signoff.txt` is the
+excerpt of its sign-off.
 
 Run 18's picture and sign-off excerpt
 -------------------------------------

@@ -250,6 +250,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Release 1.1
+   * - 19
+     - slice and top of release 1.0, then release 1.1's ECO, from a clean checkout (17ffbbe, then df5a8ec)
+     - both releases to GDS and signed off, release 1.1's hand-off views and release sign-off
+     - 30,646 and 13,535 (sign-off)
+     - 4,144.2 and 1,900.9 (sign-off)
+     - +9.8 and +2.1 (sign-off)
+     - 0.0
+     - +7.4 and +3.2 (FF; sign-off)
+     - none
+     - 0 (sign-off)
+     - Release 1.1
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

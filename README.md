@@ -15,8 +15,10 @@ not signed off as a whole, because the flat run misses the plan's 30 ps budget f
 SS), so `make signoff` reports that item as a failure. Three attempts at it are recorded in runs/ (Slice clock
 balance). `rtl/` and `tb/` are locked at release 1.0.
 
-Release 1.1, which adds a count of lost line requests as a functional ECO on release 1.0's routed top, is in
-progress and not released (section Release 1.1 below).
+Release 1.1 (commit df5a8ec) adds a count of lost line requests as a functional ECO on release 1.0's routed top. Run
+19 built it from a clean checkout, and its ECO configuration gives SIGNOFF PASS (32 checks) with its `[frozen]` keeps
+and goal met; like release 1.0 it is not signed off as a whole, for the same skew inside a slice (section Release 1.1
+below).
 
 ## Targets
 
@@ -47,6 +49,22 @@ DEF files are byte for byte those runs' own.
 | mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 of 50 caught, 2 survivors | run 16, 113ac54 |
 | slice size | estimate 24,000 cells | 25,513 after synthesis | run 16 (slice of run 13), 113ac54 |
 
+Release 1.1, the rows that change. Run 19 built it from a clean checkout at df5a8ec; its layout is byte for byte
+that of trial 18b, on which the same figures were first measured.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| top sign-off, ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 32 checks; also with `--release` | run 19, df5a8ec |
+| cells added by the ECO (goal) | <= 1,350 | 258 (none removed or moved, one changed in Vt) | run 19, df5a8ec |
+| `[frozen]` ports, pins, pin order, outline, placement | 0 changes | 0 changes each | run 19, df5a8ec |
+| pixel clock 889 ps at SS, hold at FF, top | slack >= 0 | setup +2.1 ps, hold +3.2 ps (+8.4 ps at SS) | run 19, df5a8ec |
+| pixel clock, flat over both levels | slack >= 0 | setup +2.1 ps at SS; hold +8.4 ps at SS, +2.8 ps at FF; both modes | flat run of run 19, df5a8ec |
+| insertion delay, both levels | <= 595 ps | 581.3 ps at SS | flat run of run 19, df5a8ec |
+| skew, both levels | <= 100 ps | pixel clock 85.0 ps at SS, 79.1 ps at FF; APB clock 55.1 ps at SS, 59.8 ps at FF (function mode) | flat run of run 19, df5a8ec |
+| skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode (the slices are release 1.0's) | flat run of run 19, df5a8ec |
+| SLVT share, top | <= 32% of cells | 3.8% (517 of 13,513) | run 19, df5a8ec |
+| power, workload | | block 408.6 mW | run 19, df5a8ec |
+
 Figures come from `signoff run` unless marked as the flow's or the flat run's; the records in runs/ give the lines
 behind them. The SRAM timing views are typical only, so every figure that includes an SRAM path is an estimate with a
 10% derate. The final layouts are run 13's slice and run 15's top, which is run 13's top with its ECO run again.
@@ -69,8 +87,8 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
   and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
   flat run is the reference.
-- Release 1.1's ECO layout (trial 18b) gives SIGNOFF PASS with its `[frozen]` keeps and goal; its clean-checkout
-  record is in runs/ (Release 1.1). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
+- Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
+  checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
   held net the router patched (runs/, Release 1.1).
 - Found while release 1.1's test was written: the interface note of release 1.0 said that a frame request abandons
@@ -100,6 +118,11 @@ Release 1.1 adds `LOST_REQUESTS`, a count of the line requests that a full queue
 Registers), as a functional ECO on release 1.0's routed top. The slices do not change, and `make` still builds release
 1.0 from `rtl/` and `tb/` as before.
 
+Release 1.1 is commit df5a8ec. Run 19 built it from a clean clone with `build/` empty: `make layout` at the commit
+before it (17ffbbe, which differs in no input of release 1.0's layout), then, at df5a8ec, the steps of `make signoff`
+in parallel streams rather than as the one target, `make handoff RELEASE=1.1` and `signoff run --release` of the ECO
+configuration. The ECO configuration gave SIGNOFF PASS (32 checks, its figures within the record), as did the slice (29) and the top of release 1.0 (30); the own checks on the changed top pass except flat timing's skew inside each slice, which fails as on release 1.0. The record is in runs/ (Release 1.1, section Release 1.1 from a clean checkout).
+
 - The RTL, bench and model change is `eco/release_1_1.patch`, which make applies to a copy in `build/release_1_1/src`.
   The bench gains a twelfth run, `test=lost`, which fails on release 1.0's RTL (the register answers with an error) and
   passes on the patched RTL, with the eleven other runs.
@@ -117,8 +140,9 @@ Registers), as a functional ECO on release 1.0's routed top. The slices do not c
   those nets alone. A held net that the router patches against new wiring is routed again in a further round. The
   DEF of the result is compared with release 1.0 on every other net. Repair follows on extracted parasitics, then
   fill and GDS.
-- Trial 18b (a development run of the ECO stages on run 15's top) gave SIGNOFF PASS with
-  `signoff run signoff/guillemot_eco.toml` (31 checks; setup +2.1 ps at SS, hold +3.2 ps at FF; 258 cells added,
+- Trial 18b (a development run of the ECO stages on run 15's top) and run 19 gave the same layout and SIGNOFF PASS
+  with `signoff run signoff/guillemot_eco.toml` (31 checks in 18b, whose run wrote the record's figures, and 32 in
+  run 19; setup +2.1 ps at SS, hold +3.2 ps at FF; 258 cells added,
   none removed or moved, one changed in Vt, 401 nets routed again; the goal on cells added is at most 1,350). The
   project's own checks on it pass except the slices' internal skew in flat timing, which fails as on release 1.0.
 - The record is in runs/ (Release 1.1).

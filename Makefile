@@ -233,4 +233,5 @@ $(HANDOFF)/FILES.txt: $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(SLICE)/final.gds
 
 include ci.mk
 include eco/eco.mk
+include eco/clock_trial.mk
 include scripts/checks.mk

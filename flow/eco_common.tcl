@@ -4,13 +4,16 @@
 proc read_added {} {
   global out_dir
   set added [dict create]
-  set handle [open $out_dir/reports/eco_cells.txt]
-  foreach line [split [read $handle] \n] {
-    if {[lindex $line 0] eq "added"} {
-      dict set added [lindex $line 1] 1
+  set reports [expr {[info exists ::env(ECO_CELL_REPORTS)] ? $::env(ECO_CELL_REPORTS) : "eco_cells.txt"}]
+  foreach report $reports {
+    set handle [open $out_dir/reports/$report]
+    foreach line [split [read $handle] \n] {
+      if {[lindex $line 0] eq "added"} {
+        dict set added [lindex $line 1] 1
+      }
     }
+    close $handle
   }
-  close $handle
   return $added
 }
 

@@ -56,8 +56,10 @@ foreach net $held_nets {
 }
 # The release's own clock nets break their non-default spacing against the supply rails in places (sign-off holds
 # such nets to the LEF's spacing), which no route of the changed nets can mend, so the router stops after three
-# iterations; flow/eco_route.tcl accepts only violations that touch no routed net and no new cell.
-detailed_route -output_drc $report_dir/held_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
+# iterations; flow/eco_route.tcl accepts only violations that touch no routed net and no new cell. Changed clock
+# nets of their own non-default rule need more iterations among the held wires.
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 3}]
+detailed_route -output_drc $report_dir/held_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1
 
 set unrouted {}
 foreach name $to_route {

@@ -79,11 +79,23 @@ for {set round 1} {1} {incr round} {
   close $handle
   set ours 0
   set theirs 0
+  set violators [dict create]
+  set blockers [dict create]
   foreach {all sources} [regexp -all -inline {srcs:([^\n]*)} $report] {
     set touches 0
+    set held {}
     foreach source [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $source] && [dict exists $is_routed [string range $source 4 end]]} {
+      set net_name [string range $source 4 end]
+      if {[string match net:* $source] && [dict exists $is_routed $net_name]} {
         set touches 1
+        if {[dict exists $in_round $net_name]} {
+          dict set violators $net_name 1
+        }
+      } elseif {[string match net:* $source] && ![dict exists $is_routed $net_name]} {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend held $net_name
+        }
       }
       if {[string match inst:* $source] && [dict exists $added [string range $source 5 end]]} {
         set touches 1
@@ -91,19 +103,32 @@ for {set round 1} {1} {incr round} {
     }
     if {$touches} {
       incr ours
+      foreach name $held {
+        dict set blockers $name 1
+      }
     } else {
       incr theirs
     }
   }
   utl::report "ECO route, round $round: [llength $routed_names] nets routed; the router's report lists $ours\
     violations on this stage's nets and $theirs among released nets"
-  if {$ours > 0} {
+
+  # A new wire that the router could not part from a held one is left out, and both nets are routed in the next
+  # round, with every other wire held; a released net routed so is listed. Violations against supply rails or
+  # cells alone stop the stage.
+  if {$ours > 0 && ([dict size $blockers] == 0 || $round == $max_rounds)} {
     utl::error FLW 33 "The held-wiring route left $ours violations on the changed nets, see $round_dir/held_route_drc.rpt"
+  }
+  set kept {}
+  foreach name $routed_names {
+    if {![dict exists $violators $name]} {
+      lappend kept $name
+    }
   }
 
   # WIRING INTO THE DATABASE
   set routed [def_net_routes $round_dir/routed.def]
-  foreach name $routed_names {
+  foreach name $kept {
     encode_paths [$block findNet $name] [def_paths [dict get $routed $name]]
   }
 
@@ -112,7 +137,7 @@ for {set round 1} {1} {incr round} {
   write_def $round_dir/result.def
   set result [def_net_routes $round_dir/result.def]
   set before [def_net_routes $round_dir/held.def]
-  set wrong [compare_routes $result $before $routed $routed_names]
+  set wrong [compare_routes $result $before $routed $kept]
   if {[llength $wrong] > 0} {
     utl::error FLW 35 "ECO route: [llength $wrong] nets differ from their intended wiring: [lrange $wrong 0 9]"
   }
@@ -130,7 +155,12 @@ for {set round 1} {1} {incr round} {
     }
   }
   utl::report "ECO route, round $round: the router patched [llength $patched] held nets: $patched"
-  if {[llength $patched] == 0} break
+  foreach name [dict keys $blockers] {
+    if {$name ni $patched} {
+      lappend patched $name
+    }
+  }
+  if {[llength $patched] == 0 && [dict size $violators] == 0} break
   if {$round == $max_rounds} {
     utl::error FLW 37 "ECO route: the router still patched [llength $patched] held nets in round $round: $patched"
   }
@@ -138,14 +168,24 @@ for {set round 1} {1} {incr round} {
     odb::dbWire_destroy [[$block findNet $name] getWire]
     lappend rerouted [list $name $round]
   }
-  set to_route [lsort $patched]
+  utl::report "ECO route, round $round: [dict size $violators] new nets and [llength $patched] held nets go to the next round"
+  set to_route [lsort [concat $patched [dict keys $violators]]]
 }
 
 # Every net that no ECO stage has routed must also carry its wiring from release 1.0's final DEF, so that a stage
 # in between cannot have changed it unseen (extraction, for one, drops the router's patches from the database).
+# The earlier stages are named in ECO_EARLIER_STAGES; release 1.1's top has one, the patch.
 set ecos $all_routed
-if {[file exists $out_dir/reports/patch_rewired.txt] && $checkpoint ne "patch"} {
-  set handle [open $out_dir/reports/patch_rewired.txt]
+if {[info exists ::env(ECO_EARLIER_STAGES)]} {
+  set earlier $::env(ECO_EARLIER_STAGES)
+} else {
+  set earlier [expr {$checkpoint ne "patch" && [file exists $out_dir/reports/patch_rewired.txt] ? "patch" : ""}]
+}
+foreach stage $earlier {
+  if {![file exists $out_dir/reports/${stage}_rewired.txt]} {
+    utl::error FLW 39 "ECO route: the earlier stage $stage left no $out_dir/reports/${stage}_rewired.txt"
+  }
+  set handle [open $out_dir/reports/${stage}_rewired.txt]
   foreach line [split [read $handle] \n] {
     if {[lindex $line 0] eq "routed"} {
       lappend ecos [lindex $line 1]
@@ -163,7 +203,7 @@ if {[check_antennas -report_file $out_dir/reports/antennas.rpt] > 0} {
 set handle [open $out_dir/reports/${checkpoint}_rewired.txt w]
 puts $handle "nets routed: [llength $all_routed]"
 puts $handle "routing rounds: $round"
-puts $handle "released nets routed again because the router patched them against new wiring: [llength $rerouted]"
+puts $handle "released nets routed again because the router patched them or could not part them from new wiring: [llength $rerouted]"
 puts $handle "other nets whose wiring changed: 0 (compared in DEF with the wiring before each round)"
 foreach name [lsort $all_routed] {
   puts $handle [list routed $name]

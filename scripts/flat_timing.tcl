@@ -126,78 +126,7 @@ foreach slice $slices {
 
 # INSERTION DELAY AND SKEW
 # Insertion counts from the block clock pin, after the port's driving cell, to every flop and SRAM clock pin.
-# Skew is taken over every pair of those pins as the one's late arrival less the other's early arrival, less the
-# early and late spread at the last pin that their clock paths share, so that derates count only below the common
-# point.
-proc rise_arrival {pin clock side} {
-  set vertex [lindex [$pin vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp "\\s$clock \\^ \\(clock (prop|ideal)\\)" [$path tag]]} continue
-    set time [$path arrival]
-    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# Worst pair skew over sinks, a dict of pin name to {late early path}, with path the pin names from the root.
-proc tree_skew {sinks clock} {
-  set children [dict create]
-  set depth [dict create]
-  dict for {name data} $sinks {
-    set path [lindex $data 2]
-    for {set index 1} {$index < [llength $path]} {incr index} {
-      set parent [lindex $path [expr {$index - 1}]]
-      set child [lindex $path $index]
-      dict set children $parent $child 1
-      dict set depth $child $index
-    }
-    dict set depth [lindex $path 0] 0
-  }
-
-  # Deepest first, each node gets its subtree's latest late and earliest early arrival.
-  set order [lsort -integer -decreasing -stride 2 -index 1 [dict get $depth]]
-  set late [dict create]
-  set early [dict create]
-  set worst ""
-  foreach {node level} $order {
-    if {[dict exists $sinks $node]} {
-      dict set late $node [lindex [dict get $sinks $node] 0]
-      dict set early $node [lindex [dict get $sinks $node] 1]
-      continue
-    }
-    set lates {}
-    set earlies {}
-    foreach child [dict keys [dict get $children $node]] {
-      lappend lates [list [dict get $late $child] $child]
-      lappend earlies [list [dict get $early $child] $child]
-    }
-    set lates [lsort -real -decreasing -index 0 $lates]
-    set earlies [lsort -real -increasing -index 0 $earlies]
-    dict set late $node [lindex $lates 0 0]
-    dict set early $node [lindex $earlies 0 0]
-    if {[llength $lates] < 2} continue
-
-    # The best pair takes its late and early ends from different children.
-    set pin [get_pins $node]
-    set spread [expr {[rise_arrival $pin $clock max] - [rise_arrival $pin $clock min]}]
-    if {[lindex $lates 0 1] ne [lindex $earlies 0 1]} {
-      set pair [expr {[lindex $lates 0 0] - [lindex $earlies 0 0]}]
-    } else {
-      set pair [expr {max([lindex $lates 0 0] - [lindex $earlies 1 0], [lindex $lates 1 0] - [lindex $earlies 0 0])}]
-    }
-    set skew [expr {$pair - $spread}]
-    if {$worst eq "" || $skew > [lindex $worst 0]} {
-      set worst [list $skew $node]
-    }
-  }
-  return $worst
-}
+source scripts/clock_pairs.tcl
 
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   if {$clocks ne "propagated"} {

@@ -1,6 +1,6 @@
 set checkpoint [expr {[info exists ::env(BALANCE_STAGE)] ? $::env(BALANCE_STAGE) : "start"}]
 set moves [expr {[info exists ::env(BALANCE_MOVES)] ? $::env(BALANCE_MOVES) : "size"}]
-set name [expr {$moves eq "size" ? "balance" : "trim"}]
+set pass [expr {$moves eq "size" ? "balance" : "trim"}]
 source flow/load.tcl
 set block [ord::get_db_block]
 foreach corner {slow fast} {
@@ -386,7 +386,7 @@ if {$checkpoint eq "start"} {
 set pairs $base
 set changes {}
 set refused [dict create]
-set report [open $out_dir/reports/$name.txt w]
+set report [open $out_dir/reports/$pass.txt w]
 proc note {text} {
   global report
   puts $report $text
@@ -526,7 +526,7 @@ note [format "end: setup %.2f ps, hold %.2f ps, clock slew %.2f ps at SS, %d buf
   [worst_clock_slew] [llength $changes]]
 close $report
 
-set handle [open $out_dir/reports/${name}_changes.txt w]
+set handle [open $out_dir/reports/${pass}_changes.txt w]
 foreach change $changes {
   puts $handle $change
 }

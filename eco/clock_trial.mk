@@ -1,31 +1,28 @@
 # CLOCK ECO TRIAL
-# The fourth attempt at the skew inside a slice: a clock-only ECO on release 1.0's routed slice. The window rows'
-# clock gates move to the register tree's first branching net (flow/slice_gate_feed.tcl), clock buffers take other
-# drive strengths judged at SS and FF together (flow/slice_balance.tcl), and the nets whose pins moved are routed
-# again with every other wire held. It did not meet the plan's 30 ps with the port registers kept, so it made no
-# release (runs/, Slice clock balance); these targets rebuild the trial. rtl/ and tb/ are not touched.
+# The fourth attempt at the skew inside a slice: a clock-only ECO on release 1.0's routed slice, in two trials. In
+# one the window rows' clock gates move to the register tree's first branching net (flow/slice_gate_feed.tcl); in
+# the other clock buffers and gates take other drive strengths, judged at SS and FF together (flow/slice_balance.tcl).
+# The nets whose pins moved are routed again with every other wire held. Neither met the plan's 30 ps with the port
+# registers kept, so the attempt made no release (runs/, Slice clock balance); these targets rebuild both trials.
+# rtl/ and tb/ are not touched.
 CLOCK_ECO = $(BUILD_DIR)/clock_eco
 CLOCK_ECO_SLICE = $(CLOCK_ECO)/slice
 CLOCK_ECO_RUN = BUILD_DIR=$(CLOCK_ECO) LEVEL=slice $(OPENROAD_RUN)
 CLOCK_ECO_THREADS ?= 4
+CLOCK_ECO_BALANCE_THREADS ?= 8
 CLOCK_ECO_ROUTE_ITERATIONS ?= 4
-CLOCK_ECO_VIEWS = $(CLOCK_ECO_SLICE)/guillemot_slice.lef $(CLOCK_ECO_SLICE)/guillemot_slice_slow.lib \
-	$(CLOCK_ECO_SLICE)/guillemot_slice_typical.lib $(CLOCK_ECO_SLICE)/guillemot_slice_fast.lib
+# The routes run at the thread counts of trials 20c and 20f.
+REGATE_ROUTE_THREADS ?= 8
+CLOCK_ECO_ROUTE_THREADS ?= 12
 CLOCK_ECO_ROUTE_DEPS = $(SLICE_DEPS) $(call stamps,flow/eco_common.tcl flow/eco_route.tcl flow/eco_held_route.tcl \
 	flow/eco_wires.tcl)
 
-.PHONY: clock-eco-regate clock-eco-balance clock-eco-route clock-eco-trim clock-eco-final clock-eco-gds clock-eco-views \
-	clock-eco-layout clock-eco-picture
+.PHONY: clock-eco-regate clock-eco-balance clock-eco-route clock-eco-layout
 
 clock-eco-regate: $(CLOCK_ECO_SLICE)/regate_routed.odb
 clock-eco-balance: $(CLOCK_ECO_SLICE)/reports/balance_changes.txt
 clock-eco-route: $(CLOCK_ECO_SLICE)/clock_eco_routed.odb
-clock-eco-trim: $(CLOCK_ECO_SLICE)/eco.odb
-clock-eco-final: $(CLOCK_ECO_SLICE)/final.odb
-clock-eco-gds: $(CLOCK_ECO_SLICE)/final.gds
-clock-eco-views: $(CLOCK_ECO_VIEWS)
-clock-eco-picture: $(CLOCK_ECO_SLICE)/picture.png
-clock-eco-layout: clock-eco-gds clock-eco-views
+clock-eco-layout: clock-eco-regate clock-eco-route
 
 # The released slice's final database and parasitics are the start.
 $(CLOCK_ECO_SLICE)/start.odb: $(SLICE)/final.odb
@@ -36,65 +33,45 @@ $(CLOCK_ECO_SLICE)/start.odb: $(SLICE)/final.odb
 # The released slice's port register arrivals and slack, which every later pass is held to.
 $(CLOCK_ECO_SLICE)/reports/balance_reference.txt: $(CLOCK_ECO_SLICE)/start.odb $(SLICE_DEPS) \
 	$(call stamps,flow/slice_balance.tcl)
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice BALANCE_STAGE=start BALANCE_STEPS=0 $(OPENROAD) -exit -no_init \
-		-threads $(CLOCK_ECO_THREADS) -log $(CLOCK_ECO_SLICE)/reference.log flow/slice_balance.tcl
+	rm -f $@
+	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice BALANCE_STEPS=0 $(OPENROAD) -exit -no_init -threads $(CLOCK_ECO_THREADS) \
+		-log $(CLOCK_ECO_SLICE)/reference.log flow/slice_balance.tcl
 
-# The window rows' clock gates move to the register tree's first branching net (flow/slice_gate_feed.tcl).
+# Trial 20c: the window rows' clock gates move to the register tree's first branching net
+# (flow/slice_gate_feed.tcl), and the two trunks are routed with every other wire held.
 $(CLOCK_ECO_SLICE)/regate.odb: $(CLOCK_ECO_SLICE)/start.odb $(SLICE_DEPS) $(call stamps,flow/slice_gate_feed.tcl)
 	$(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/regate.log flow/slice_gate_feed.tcl
 
-$(CLOCK_ECO_SLICE)/regate_routed.odb: $(CLOCK_ECO_SLICE)/regate.odb $(SLICE)/final.def $(CLOCK_ECO_ROUTE_DEPS)
+$(CLOCK_ECO_SLICE)/regate_routed.odb: $(CLOCK_ECO_SLICE)/regate.odb $(SLICE)/final.gds $(CLOCK_ECO_ROUTE_DEPS)
 	ECO_STAGE=regate ECO_START_DEF=$(SLICE)/final.def ECO_EARLIER_STAGES= ECO_CELL_REPORTS=regate_cells.txt \
-		ECO_ROUTE_ITERATIONS=$(CLOCK_ECO_ROUTE_ITERATIONS) $(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/regate_route.log \
+		ECO_ROUTE_ITERATIONS=$(CLOCK_ECO_ROUTE_ITERATIONS) THREADS=$(REGATE_ROUTE_THREADS) BUILD_DIR=$(CLOCK_ECO) \
+		LEVEL=slice $(OPENROAD) -exit -no_init -threads $(REGATE_ROUTE_THREADS) -log $(CLOCK_ECO_SLICE)/regate_route.log \
 		flow/eco_route.tcl
 
-# The balance is judged on the routed wires, at SS and FF together, in one session of pinned threads. The buffers
-# that it resizes are legalized and their nets routed with every other wire held; a last pass on the routed slice,
-# with its new parasitics, changes threshold voltages only, which keeps every pin and wire.
-$(CLOCK_ECO_SLICE)/reports/balance_changes.txt: $(CLOCK_ECO_SLICE)/regate_routed.odb \
-	$(CLOCK_ECO_SLICE)/reports/balance_reference.txt $(SLICE_DEPS) $(call stamps,flow/slice_balance.tcl)
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice BALANCE_STAGE=regate_routed $(OPENROAD) -exit -no_init \
-		-threads $(CLOCK_ECO_THREADS) -log $(CLOCK_ECO_SLICE)/balance.log flow/slice_balance.tcl
+# Trials 20e and 20f: the balance on the released wires, at SS and FF together, in one session of pinned threads;
+# the buffers that it resizes are legalized and their nets routed with every other wire held.
+$(CLOCK_ECO_SLICE)/reports/balance_changes.txt: $(CLOCK_ECO_SLICE)/reports/balance_reference.txt $(SLICE_DEPS) \
+	$(call stamps,flow/slice_balance.tcl)
+	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice $(OPENROAD) -exit -no_init -threads $(CLOCK_ECO_BALANCE_THREADS) \
+		-log $(CLOCK_ECO_SLICE)/balance.log flow/slice_balance.tcl
 
 $(CLOCK_ECO_SLICE)/clock_eco.odb: $(CLOCK_ECO_SLICE)/reports/balance_changes.txt $(SLICE_DEPS) \
 	$(call stamps,flow/slice_clock_eco.tcl)
-	CLOCK_ECO_FROM=regate_routed CLOCK_ECO_CHANGES=balance_changes.txt CLOCK_ECO_TO=clock_eco \
+	CLOCK_ECO_FROM=start CLOCK_ECO_CHANGES=balance_changes.txt CLOCK_ECO_TO=clock_eco \
 		CLOCK_ECO_REPORT=clock_eco_cells.txt $(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/clock_eco.log flow/slice_clock_eco.tcl
 
-$(CLOCK_ECO_SLICE)/clock_eco_routed.odb: $(CLOCK_ECO_SLICE)/clock_eco.odb $(SLICE)/final.def $(CLOCK_ECO_ROUTE_DEPS)
-	ECO_STAGE=clock_eco ECO_START_DEF=$(SLICE)/final.def ECO_EARLIER_STAGES=regate \
-		ECO_CELL_REPORTS="regate_cells.txt clock_eco_cells.txt" ECO_ROUTE_ITERATIONS=$(CLOCK_ECO_ROUTE_ITERATIONS) \
-		$(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/clock_eco_route.log flow/eco_route.tcl
-
-$(CLOCK_ECO_SLICE)/reports/trim_changes.txt: $(CLOCK_ECO_SLICE)/clock_eco_routed.odb $(SLICE_DEPS) \
-	$(call stamps,flow/slice_balance.tcl)
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice BALANCE_STAGE=clock_eco_routed BALANCE_MOVES=vt $(OPENROAD) -exit -no_init \
-		-threads $(CLOCK_ECO_THREADS) -log $(CLOCK_ECO_SLICE)/trim.log flow/slice_balance.tcl
-
-$(CLOCK_ECO_SLICE)/eco.odb: $(CLOCK_ECO_SLICE)/reports/trim_changes.txt $(SLICE_DEPS) $(call stamps,flow/slice_clock_eco.tcl)
-	CLOCK_ECO_FROM=clock_eco_routed CLOCK_ECO_CHANGES=trim_changes.txt CLOCK_ECO_TO=eco CLOCK_ECO_REPORT=trim_cells.txt \
-		$(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/trim_apply.log flow/slice_clock_eco.tcl
-
-$(CLOCK_ECO_SLICE)/final.odb: $(CLOCK_ECO_SLICE)/eco.odb $(SLICE_DEPS) $(call stamps,flow/fill.tcl)
-	$(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/fill.log flow/fill.tcl
-
-$(CLOCK_ECO_SLICE)/final.gds: $(CLOCK_ECO_SLICE)/final.odb $(call stamps,flow/gds.tcl flow/stream.py)
-	$(CLOCK_ECO_RUN) -log $(CLOCK_ECO_SLICE)/gds.log flow/gds.tcl
-
-$(CLOCK_ECO_VIEWS) &: $(CLOCK_ECO_SLICE)/final.odb $(SLICE_DEPS) $(call stamps,flow/abstract.tcl)
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice CORNER=slow $(OPENROAD_RUN) -log $(CLOCK_ECO_SLICE)/abstract_slow.log flow/abstract.tcl
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice CORNER=typical $(OPENROAD_RUN) -log $(CLOCK_ECO_SLICE)/abstract_typical.log flow/abstract.tcl
-	BUILD_DIR=$(CLOCK_ECO) LEVEL=slice CORNER=fast $(OPENROAD_RUN) -log $(CLOCK_ECO_SLICE)/abstract_fast.log flow/abstract.tcl
-
-$(CLOCK_ECO_SLICE)/picture.png: $(CLOCK_ECO_SLICE)/final.gds $(call stamps,flow/picture.py)
-	$(PYTHON_EXE) flow/picture.py slice $< $@
+$(CLOCK_ECO_SLICE)/clock_eco_routed.odb: $(CLOCK_ECO_SLICE)/clock_eco.odb $(SLICE)/final.gds $(CLOCK_ECO_ROUTE_DEPS)
+	ECO_STAGE=clock_eco ECO_START_DEF=$(SLICE)/final.def ECO_EARLIER_STAGES= ECO_CELL_REPORTS=clock_eco_cells.txt \
+		ECO_ROUTE_ITERATIONS=$(CLOCK_ECO_ROUTE_ITERATIONS) THREADS=$(CLOCK_ECO_ROUTE_THREADS) BUILD_DIR=$(CLOCK_ECO) \
+		LEVEL=slice $(OPENROAD) -exit -no_init -threads $(CLOCK_ECO_ROUTE_THREADS) -log $(CLOCK_ECO_SLICE)/clock_eco_route.log \
+		flow/eco_route.tcl
 
 # SKEW INSIDE THE SLICE
 # The slice alone, one session a mode and corner, read from a written database and its extracted parasitics:
 # release 1.0's slice gives the port registers' clock arrivals, and the database named by SKEW_STAGE (the trial's
-# final by default) must meet 30 ps and keep them within 2 ps.
+# routed result by default) must meet 30 ps and keep them within 2 ps.
 CLOCK_ECO_SKEW = $(CLOCK_ECO)/checks/slice_skew
-SKEW_STAGE ?= final
+SKEW_STAGE ?= clock_eco_routed
 SKEW_ODB = $(CLOCK_ECO_SLICE)/$(SKEW_STAGE).odb
 SKEW_SPEF = $(CLOCK_ECO_SLICE)/$(SKEW_STAGE).spef
 SKEW_RUN = $(CHECK_OPENROAD) scripts/slice_skew.tcl

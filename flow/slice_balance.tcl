@@ -353,13 +353,16 @@ proc driver_of {pin} {
   return ""
 }
 
-# The first pass, on the released slice, writes the port registers' arrivals and the slack floors, so that a later
-# pass on the routed ECO is held to release 1.0 as well.
+# The first pass, on the released slice, writes the port registers' arrivals and the slack floors, and every later
+# pass reads them, so that a pass on a changed or routed slice is held to release 1.0 as well.
 set base [worst_pairs]
 set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_start [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set reference $out_dir/reports/balance_reference.txt
-if {$checkpoint eq "start"} {
+if {![file exists $reference]} {
+  if {$checkpoint ne "start"} {
+    utl::error FLW 56 "Clock balance: $reference, written from the released slice, is missing"
+  }
   set base_times [dict get $base times]
   set setup_floor [expr {$setup_start - 2.0}]
   set hold_floor [expr {$hold_start - 0.5}]

@@ -261,6 +261,28 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Release 1.1
+   * - 20c
+     - slice, clock ECO trial on run 13's slice: window row gates on the register tree's first branching net
+     - two trunks routed with every other wire held, measured alone
+     - run 13's less 3
+     - not read
+     - +9.7 (slice-alone session)
+     - 0.0
+     - +7.1 (FF; slice-alone session)
+     - none
+     - 0 on the changed nets (router)
+     - Slice clock balance
+   * - 20f
+     - slice, clock ECO trial on run 13's slice: 45 clock buffer and gate sizes
+     - 59 nets routed with every other wire held (3 released signal nets among them), measured alone
+     - run 13's (sizes only)
+     - not read
+     - +5.5 (slice-alone session)
+     - 0.0
+     - +2.0 (FF; slice-alone session)
+     - none
+     - 0 on the changed nets (router)
+     - Slice clock balance
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -231,3 +231,162 @@ After three attempts the skew inside a slice stays listed (signoff/pending) at r
 30.3 ps at FF in function mode. What limits it is the depth of the clock gates' branch against the ungated tree: a
 shallow ungated tree cuts the derate but leaves the gated window rows late, and a tree deep enough for the gates keeps
 about 20 ps of derate below the first branching.
+
+Fourth attempt: a clock ECO on the released slice
+--------------------------------------------------
+
+The fourth attempt changes only the clock tree of release 1.0's routed slice (the slice of run 13), with every other
+cell and wire as released, and is judged with the flat check's pair rule on the slice alone. The rule is applied by
+`scripts/slice_skew.tcl`, one session a mode and corner, reading a written database and its extracted parasitics with
+the slice's own constraints. On release 1.0's slice it reads what the flat run of release 1.1 read inside each slice:
+32.27 ps at SS and 30.30 ps at FF in function mode, 28.61 and 25.76 ps in shift mode.
+
+Pairs that set the figure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst pair of each corner in function mode, release 1.0's slice alone, with the same figures and shared buffers
+as in the flat run of release 1.1, where every slice reads 32.2 to 32.3 ps at SS and 30.3 ps at FF. The delay below the shared
+buffer is the pin's derated arrival less the buffer output's, undone by the 1.05 and 0.95 derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - shared buffer
+     - late pin, leaf
+     - early pin, leaf
+     - below the shared buffer, late / early
+     - arrival difference, derate
+   * - SS, 32.27 ps
+     - `clkbuf_regs_0_clk_pix` (the root buffer)
+     - window row 0 `word_q[38]`, 183.35 ps; leaf BUFx12f SLVT behind the row's gate buffer, gate and trunk, 15 loads,
+       3.2 fF of wire, 10.0 to 12.5 fF in all
+     - coefficient lane 2 `lane_q[30]`, 145.08 ps; leaf BUFx12f LVT behind the lane's gate and a BUFx12f LVT trunk
+       buffer, 10 loads, 3.5 fF of wire, 6.9 to 8.2 fF in all
+     - 130.7 / 110.5 ps
+     - 20.2 ps, 12.1 ps
+   * - FF, 30.30 ps
+     - `clkbuf_0_clk_pix_regs` (first branching of the register tree)
+     - line banks' `pointer_q[1]`, 120.86 ps; `clkbuf_leaf_38` BUFx8 SLVT, 20 loads, 5.5 fF of wire, 12.3 to 14.8 fF
+     - coefficient lane 2 `lane_q[30]`, 85.56 ps (as above)
+     - 76.9 / 53.1 ps
+     - 23.8 ps, 6.5 ps
+
+At FF the coefficient lanes are the earliest group (85.6 to 87.2 ps against 88.9 ps for the next), since their
+gates (ICGx1 RVT) and the trim's LVT and RVT buffers on their trunks speed up more from SS to FF than the SLVT tree.
+`clkbuf_leaf_38` also launches the slice's worst hold path, bank 1's enable register into its SRAM's `ce_in` (+7.42
+ps at FF), whose clock comes from an SRAM clock buffer on the same parent. Any other size of that leaf cut the hold
+slack to between 0.4 and 4.7 ps, so the latest pin at both corners cannot be brought in by its own leaf.
+
+Method
+~~~~~~
+
+`flow/slice_balance.tcl` loads SS and FF in one session and reads each arrival from the path of its own corner, which
+the path's tag names; its start figures equal those of the fresh sessions (32.27 and 30.30 ps), where the trim of the
+third attempt had read arrivals that a fresh session did not confirm. Each step tries the other drive strengths of the buffers and gates below the
+worst pairs and below the pins with the largest excess, on their own threshold voltage or on SLVT, and keeps the
+moves that lower the excess over the target (the pair figure over the target, summed over every pin and branching
+point at both corners), provided the slice's own setup stays within 2 ps and hold within 0.5 ps of release 1.0's and
+the clock slew at SS stays under 55 ps. A move that breaks hold is tried once more together with the buffer that
+clocks the failing capture. A port register more than 1.5 ps from its clock arrival in release 1.0 weighs 2,000 ps
+of excess for each ps over (10,000 in a second run of 20d; 20a held the 1.5 ps as a bound). Resized buffers are
+legalized into the room that the fill left (`flow/slice_clock_eco.tcl`), and their nets are routed with every other
+wire held (`flow/eco_route.tcl`), then measured in a fresh session.
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - read in
+     - SS
+     - FF
+     - port registers against release 1.0
+   * - release 1.0
+     - none
+     - `scripts/slice_skew.tcl`, release 1.0's database
+     - 32.27 ps
+     - 30.30 ps
+     - reference
+   * - 20a
+     - 35 buffer sizes on the released wires (balance from the released database)
+     - the balance's session; a fresh session per corner on the released database with the same sizes swapped in
+     - 30.12 ps (both)
+     - 29.44 ps (both)
+     - 0.97 ps on 29 registers only (see below)
+   * - 20b
+     - 20a's first 28 sizes, legalized and routed with every other wire held
+     - router report
+     - not measured
+     - not measured
+     - not measured
+   * - 20c
+     - window rows' clock gates moved to the register tree's first branching net, their three buffers removed;
+       routed with every other wire held
+     - `scripts/slice_skew.tcl`, 20c's routed database
+     - 41.62 ps
+     - 31.62 ps
+     - 7.37 ps at SS, 5.99 ps at FF
+   * - 20d
+     - 24 sizes on 20c
+     - the balance's session
+     - 31.67 ps
+     - 28.45 ps
+     - 6.29 ps
+   * - 20e
+     - 45 buffer and gate sizes on the released wires, with every port register held (balance from the released
+       database)
+     - the balance's session
+     - 30.16 ps
+     - 28.43 ps
+     - 0.97 ps
+   * - 20f
+     - 20e, legalized (22 buffers moved, at most 3 um) and routed with every other wire held, in two rounds
+     - `scripts/slice_skew.tcl`, 20f's routed database
+     - 35.13 ps (33.42 ps in shift mode)
+     - 25.28 ps (23.74 ps in shift mode)
+     - 8.13 ps at SS, 7.60 ps at FF
+
+Notes on the trials:
+
+- 20a stopped at 30.1 ps at SS after it had taken most window row leaves to a BUFx16f; the move that would have
+  gone further at both corners is `clkbuf_leaf_38` (see above), refused for hold each time. Its port register list
+  held 29 of the 161 registers, because bus registers were looked up under the database's escaped names; the balance
+  was corrected before 20e and its port figure does not count.
+- 20b routed 33 nets of the first 28 sizes. With the tree's double spacing on the trunks, the router left 32
+  violations on them among the held wires, 7 of them shorts, after three iterations; at the LEF's spacing (the trunks
+  keep their width), 8 after six iterations, 2 of them shorts against held signal nets. The ECO route therefore now
+  routes a held net that a new wire cannot be parted from in a further round, which 20f used for 3 signal nets.
+- 20c moved the three window row gates from behind their buffers on the root net to the register tree's first
+  branching net, so that a window and an ungated register share one buffer more. The two trunks routed without a
+  violation of their own, but the first branching net now carries three more gates across 30 um to the rows: the
+  rows came 17 ps later at SS and every port register 5.6 to 7.4 ps later. In 20d no size of the root buffers
+  brought the port registers back, since the clock port's driving cell in the slice's constraints sees every
+  femtofarad that a larger root buffer adds, and the trial was stopped at 6.3 ps.
+- 20f's routed result departs from 20e's estimate on the released wires by 5 ps at SS, and its port registers by up
+  to 8 ps: a resized buffer's input pin moves, so its parent trunk is routed again, and 14 trunks were routed anew
+  without their double spacing. Its own slack fell to +5.5 ps of setup and +2.0 ps of hold at FF. No threshold
+  voltage pass was run on it, since such a pass cannot move the port registers by 8 ps.
+
+Result
+~~~~~~
+
+No trial met 30 ps at both corners with the port registers kept within 2 ps of release 1.0, so no release 1.2 is
+made, and the slice of release 1.0 stays. The best figures that meet the port rule are 20e's estimate on the
+released wires, 30.16 ps at SS and 28.43 ps at FF, which routing did not keep. The slice-alone check is
+`make check-slice-skew` (`SKEW_STAGE` names the database of the trial's slice folder), and `make
+check-slice-skew-fault` shows it failing at a 1 ps limit and on a port register moved by 5 ps.
+
+What still limits it:
+
+- The latest registers at both corners, the line banks' enable and pointer registers, share one leaf with the
+  slice's worst hold path into an SRAM whose clock buffer hangs on the same parent, so that leaf can move only
+  together with the SRAM clock, and no size of the SRAM clock buffer followed it.
+- The window rows share only the root buffer with the register tree, so about 12 ps of the SS figure is derate
+  below it; hanging them deeper adds load on the trunk that every port register sees.
+- Any size change moves a buffer's input pin and so reroutes its parent trunk among held wires, which shifted the
+  arrivals by more than the whole gap. A fifth attempt would keep each resized buffer's input pin in place, or
+  clone leaves beside their registers on nets of their own, and balance on routed wires.

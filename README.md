@@ -12,8 +12,9 @@ Release 1.0 was rebuilt from a clean checkout of its commit 113ac54 (run 16), an
 that build: the slice with 29 checks and the top with 30. The flat timing run over both levels meets setup and hold in
 both modes, the 100 ps skew (87.4 ps at SS), the 595 ps insertion delay and every bank-to-window path. The design is
 not signed off as a whole, because the flat run misses the plan's 30 ps budget for the skew inside a slice (32.3 ps at
-SS), so `make signoff` reports that item as a failure. Three attempts at it are recorded in runs/ (Slice clock
-balance). `rtl/` and `tb/` are locked at release 1.0.
+SS), so `make signoff` reports that item as a failure. Four attempts at it are recorded in runs/ (Slice clock
+balance); the fourth, a clock-only ECO on the released slice, did not meet 30 ps at both corners with the slice's
+port registers kept, so no release 1.2 was made. `rtl/` and `tb/` are locked at release 1.0.
 
 Release 1.1 (commit df5a8ec) adds a count of lost line requests as a functional ECO on release 1.0's routed top. Run
 19 built it from a clean checkout, and its ECO configuration gives SIGNOFF PASS (32 checks) with its `[frozen]` keeps
@@ -77,13 +78,17 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   delay and every bank-to-window path met), the hand-off views (`make handoff`), and the project's own checks: scan
   shift through all 36 chains, four-state simulation and the floorplan and target checks pass on the final layouts.
 - Open in flat timing (signoff/pending): the plan's 30 ps budget for the skew inside a slice, 32.3 ps at SS and
-  30.3 ps at FF in function mode (57.8 ps before run 13), after three attempts. The derate below the slice tree's
+  30.3 ps at FF in function mode (57.8 ps before run 13), after four attempts. The derate below the slice tree's
   first branching gives about 20 ps of it; a shallower tree (run 14, clock tree stage only) cut that but left the
-  gated window rows 25 to 30 ps late (runs/, Slice clock balance).
+  gated window rows 25 to 30 ps late. The fourth attempt resized clock buffers and gates on the released slice,
+  judged at SS and FF together: 30.16 ps at SS and 28.43 ps at FF on the released wires (trial 20e), but 35.1 and
+  25.3 ps once the changed nets were routed, with the port registers 8 ps off release 1.0's (trial 20f), so it made
+  no release (runs/, Slice clock balance).
 - Known weaknesses of the flow: the ECO buffers a long route at its middle only for two-pin nets; a net with more
   loads that runs round a slice keeps repair_design's buffer beside its driver (on run 15 no such net misses setup,
-  hold or slew). Both clock trims balance at SS only, so the clock pins inside a slice spread wider at FF (19.5 ps)
-  than at SS (12.2 ps); a trim against both corners was tried and not used. The slice's timing model is written at an
+  hold or slew). Both clock trims of the released layouts balance at SS only, so the clock pins inside a slice spread
+  wider at FF (19.5 ps) than at SS (12.2 ps). The clock balance of the fourth attempt weighs both corners, but it
+  judges sizes on the released wires, and routing the changed nets moved the result by more than the gap. The slice's timing model is written at an
   ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
   and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
   flat run is the reference.
@@ -161,6 +166,8 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
     make check-eco-wires # the ECO route's wiring copy, comparison and patch search, seen to fail on broken wiring
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
+    make clock-eco-layout        # the fourth slice clock attempt (no release), in build/clock_eco
+    make check-slice-skew SKEW_STAGE=clock_eco_routed  # the pair rule on a slice alone, against release 1.0's port registers
     make signoff         # every level to GDS, then signoff and the project's own checks
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice,

@@ -273,7 +273,7 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - 0 on the changed nets (router)
      - Slice clock balance
    * - 20f
-     - slice, clock ECO trial on run 13's slice: 45 clock buffer and gate sizes
+     - slice, clock ECO trial on run 13's slice: 45 size changes on 44 clock buffers and gates
      - 59 nets routed with every other wire held (3 released signal nets among them), measured alone
      - run 13's (sizes only)
      - not read

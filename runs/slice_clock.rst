@@ -337,8 +337,10 @@ Trials
      - 28.45 ps
      - 6.29 ps
    * - 20e
-     - 45 buffer and gate sizes on the released wires, with every port register held (balance from the released
-       database)
+     - 45 size changes on 44 clock buffers and gates on the released wires, with every port register held (balance
+       from the released database): 33 leaves from BUFx12f to BUFx16f SLVT, most of them the window rows', the
+       three row trunks to BUFx10 and lanes 0 and 1's to BUFx8, lanes 0 and 1's gates from ICGx1 to ICGx3, lane 2's
+       trunk to BUFx24 and its leaf to BUFx16f
      - the balance's session
      - 30.16 ps
      - 28.43 ps
@@ -366,6 +368,9 @@ Notes on the trials:
   rows came 17 ps later at SS and every port register 5.6 to 7.4 ps later. In 20d no size of the root buffers
   brought the port registers back, since the clock port's driving cell in the slice's constraints sees every
   femtofarad that a larger root buffer adds, and the trial was stopped at 6.3 ps.
+- 20c was routed without an estimate, since the moved trunk has no parasitics before it is routed. 20f was routed
+  although 20e's estimate missed 30 ps at SS by 0.16 ps, to see how far routing moves the figure, and not as a
+  candidate for release.
 - 20f's routed result departs from 20e's estimate on the released wires by 5 ps at SS, and its port registers by up
   to 8 ps: a resized buffer's input pin moves, so its parent trunk is routed again, and 14 trunks were routed anew
   without their double spacing. Its own slack fell to +5.5 ps of setup and +2.0 ps of hold at FF. No threshold
@@ -378,7 +383,9 @@ No trial met 30 ps at both corners with the port registers kept within 2 ps of r
 made, and the slice of release 1.0 stays. The best figures that meet the port rule are 20e's estimate on the
 released wires, 30.16 ps at SS and 28.43 ps at FF, which routing did not keep. The slice-alone check is
 `make check-slice-skew` (`SKEW_STAGE` names the database of the trial's slice folder), and `make
-check-slice-skew-fault` shows it failing at a 1 ps limit and on a port register moved by 5 ps.
+check-slice-skew-fault` shows it failing at a 1 ps limit and on a port register moved by 5 ps. `make -j2
+clock-eco-layout` rebuilt 20c and 20f in `build/clock_eco` in 40 minutes, with the same balance changes and routed
+DEF files, byte for byte, as the trials themselves.
 
 What still limits it:
 

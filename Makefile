@@ -26,10 +26,9 @@ stamps = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
 .PHONY: FORCE
 FORCE:
 
+# Each make writes its own temporary file, so that makes running side by side never share one.
 $(STAMP_DIR)/%.sha: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.$$$$; sha256sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # SLICE
 SLICE = $(BUILD_DIR)/slice
@@ -205,9 +204,12 @@ TOP_HANDOFF_SDC = $(call handoff_sdc,guillemot)
 HANDOFF_SDC_DEPS = $(call stamps,flow/handoff_sdc.tcl $(wildcard constraints/*.tcl))
 
 .PHONY: handoff handoff-sdc flat-netlist
-# RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's.
+# RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's, and RELEASE=1.2 those of
+# release 1.2, whose timing views are characterized on release 1.1's layouts.
 ifeq ($(RELEASE),1.1)
 handoff: eco-handoff
+else ifeq ($(RELEASE),1.2)
+handoff: r12-handoff
 else
 handoff: $(HANDOFF)/FILES.txt
 endif
@@ -233,5 +235,7 @@ $(HANDOFF)/FILES.txt: $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(SLICE)/final.gds
 
 include ci.mk
 include eco/eco.mk
+include eco/release_1_2.mk
 include eco/clock_trial.mk
 include scripts/checks.mk
+include scripts/top_model.mk

@@ -27,19 +27,12 @@ ci-early: ci-flow top-synth
 # SIGN-OFF
 .PHONY: signoff images
 
-# Every level of both releases and every check runs, and the target fails at the end if any of them failed.
-# Release 1.1's ECO starts from release 1.0's routed top, and its own checks read the changed top with the released
-# slices, through the link in its build folder.
-signoff: layout eco-layout
-	status=0; \
-	$(SIGNOFF) run signoff/guillemot_slice.toml -j 8 || status=1; \
-	$(SIGNOFF) run signoff/guillemot.toml -j 8 || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) check-floorplan LEVEL=top || status=1; \
-	$(MAKE) check-eco-wires || status=1; \
-	$(SIGNOFF) run signoff/guillemot_eco.toml -j 8 || status=1; \
-	$(MAKE) -k checks LEVEL=top BUILD_DIR=$(ECO) RTL_DIR=$(ECO_SOURCE)/rtl || status=1; \
-	exit $$status
+# Every level of the three releases and every check runs, in three streams side by side (scripts/signoff.sh),
+# and the target fails at the end if any step failed. Release 1.1's ECO starts from release 1.0's routed top, and
+# release 1.2 characterizes the released slice and release 1.1's top. The steps' logs and times are in
+# $(BUILD_DIR)/signoff_run.
+signoff:
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD_DIR=$(BUILD_DIR) ECO=$(ECO) ECO_RTL=$(ECO_SOURCE)/rtl scripts/signoff.sh
 
 # Layout pictures for runs/: placement scaled down from the flow's own pictures, final layouts drawn from the GDS
 images: slice-image top-image slice-picture top-picture

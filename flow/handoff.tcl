@@ -1,5 +1,5 @@
 set build_dir $::env(BUILD_DIR)
-set handoff_dir $build_dir/handoff
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 source flow/kit.tcl
 set levels {slice top}
 set corners {slow typical fast}
@@ -151,10 +151,25 @@ proc liberty_conditions {lib corner} {
 }
 
 # The timing models must come from constraints without a driving cell, or every arc carries the driver's delay.
+# Characterized views (TIMING_VIEWS, a folder with slice and top) replace write_timing_model's.
+set modes {func shift}
+set characterized [info exists ::env(TIMING_VIEWS)]
 foreach level $levels {
-  set views_sdc $build_dir/$level/views.sdc
-  if {[regexp -line {^\s*set_driving_cell} [read_text $views_sdc]]} {
-    error "handoff: $views_sdc sets a driving cell, so the timing models of $level are not clean"
+  set design [dict get $designs $level]
+  if {$characterized} {
+    set views_sdcs {}
+    foreach mode $modes {
+      foreach corner $corners {
+        lappend views_sdcs $::env(TIMING_VIEWS)/$level/${design}_${mode}_$corner.sdc
+      }
+    }
+  } else {
+    set views_sdcs [list $build_dir/$level/views.sdc]
+  }
+  foreach views_sdc $views_sdcs {
+    if {[regexp -line {^\s*set_driving_cell} [read_text $views_sdc]]} {
+      error "handoff: $views_sdc sets a driving cell, so the timing models of $level are not clean"
+    }
   }
 }
 
@@ -199,9 +214,21 @@ foreach level $levels {
 foreach level $levels {
   set design [dict get $designs $level]
   foreach corner $corners {
-    set lib $build_dir/$level/${design}_$corner.lib
-    add [file tail $lib] $lib flow/abstract.tcl $build_dir/$level/abstract_$corner.log \
-      "$level timing model in function mode at [liberty_conditions $lib $corner], written in a session of this corner alone, from constraints without a driving cell"
+    if {!$characterized} {
+      set lib $build_dir/$level/${design}_$corner.lib
+      add [file tail $lib] $lib flow/abstract.tcl $build_dir/$level/abstract_$corner.log \
+        "$level timing model in function mode at [liberty_conditions $lib $corner], written in a session of this corner alone, from constraints without a driving cell"
+      continue
+    }
+    set views $::env(TIMING_VIEWS)/$level
+    foreach mode $modes {
+      set lib $views/${design}_${mode}_$corner.lib
+      add [file tail $lib] $lib flow/characterize.tcl $views/characterize_${mode}_$corner.log \
+        "$level timing model in $mode mode at [liberty_conditions $lib $corner], tables over transition and load, characterized on the routed database in a session of this mode and corner alone"
+    }
+    set lib $views/${design}_$corner.lib
+    add [file tail $lib] $lib flow/merge_views.tcl $views/merge_$corner.log \
+      "$level timing model for both modes at [liberty_conditions $lib $corner], the larger constraint and the wider delay range of the two modes' views"
   }
 }
 

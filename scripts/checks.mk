@@ -123,38 +123,82 @@ check-flat-timing-fault: flat-inputs
 	grep -q '^FAIL func     slow   skew clk_pix' $(FLAT_DIR)/fault.log
 
 # SLICE TIMING MODEL AT THE BOUNDARY
-# The top's slack at every slice pin on the slice's Liberty view, against the same paths flat: setup at slow, hold
-# at fast. Each mode and corner has a model session, a flat session and a comparison that reads both results.
-# It is a measurement, so the target fails only when a session or the comparison cannot do its work.
+# The top's slack at every slice pin on the slice's Liberty view, against the same paths flat: setup at slow and
+# typical, hold at typical and fast. Each mode and corner has a model session and a flat session, which make can
+# run in parallel, and a comparison that reads both results. The comparison fails wherever the view is optimistic
+# by more than MODEL_BOUND_PS at a pin. MODEL_TOP and MODEL_SLICE name the folders of the top's and the slice's
+# final netlist and SPEF, and MODEL_VIEWS the slice views with CORNER in the name.
 MODEL_DIR = $(CHECKS_DIR)/model
 MODEL_MODES ?= func shift
-MODEL_ENV = MODEL_DIR=$(MODEL_DIR) SLICE_NETLIST=$(BUILD_DIR)/slice/final.v SLICE_SPEF=$(BUILD_DIR)/slice/final.spef \
-	TOP_NETLIST=$(BUILD_DIR)/top/final.v TOP_SPEF=$(BUILD_DIR)/top/final.spef
+MODEL_CORNERS ?= slow typical fast
+MODEL_TOP ?= $(BUILD_DIR)/top
+MODEL_SLICE ?= $(BUILD_DIR)/slice
+MODEL_VIEWS ?= $(MODEL_SLICE)/guillemot_slice_CORNER.lib
+MODEL_BOUND_PS ?= 2.0
+MODEL_ENV = MODEL_DIR=$(MODEL_DIR) SLICE_NETLIST=$(MODEL_SLICE)/final.v SLICE_SPEF=$(MODEL_SLICE)/final.spef \
+	TOP_NETLIST=$(MODEL_TOP)/final.v TOP_SPEF=$(MODEL_TOP)/final.spef SLICE_VIEWS=$(MODEL_VIEWS)
+MODEL_SESSIONS = $(foreach mode,$(MODEL_MODES),$(addprefix $(mode)_,$(MODEL_CORNERS)))
+MODEL_RESULTS = $(foreach session,$(MODEL_SESSIONS),$(MODEL_DIR)/$(session)_model.txt $(MODEL_DIR)/$(session)_flat.txt)
+MODEL_SOURCES = scripts/model_boundary.tcl flow/kit.tcl flow/top.cfg.tcl constraints/clock_reference.tcl \
+	$(wildcard constraints/guillemot.*.sdc constraints/guillemot_slice.*.sdc)
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: check-model-boundary check-model-boundary-fault
+.PHONY: check-model-boundary check-model-boundary-fault check-model-boundary-views-fault
 
+# Input stamps
+# The sessions read the flow's results without depending on them, so that a check never starts the flow. Each
+# view's stamp lists its inputs with size and time and changes only when one of them does, or when another build
+# is named. Each make writes its own temporary file, as for the source stamps. A missing input removes the view's
+# results, so that no comparison reads those of an earlier build.
+MODEL_model_INPUTS = $(MODEL_TOP)/final.v $(MODEL_TOP)/final.spef \
+	$(foreach corner,$(MODEL_CORNERS),$(subst CORNER,$(corner),$(MODEL_VIEWS)))
+MODEL_flat_INPUTS = $(MODEL_TOP)/final.v $(MODEL_TOP)/final.spef $(MODEL_SLICE)/final.v $(MODEL_SLICE)/final.spef
+
+$(MODEL_DIR)/model_inputs.txt $(MODEL_DIR)/flat_inputs.txt: $(MODEL_DIR)/%_inputs.txt: FORCE
+	@mkdir -p $(@D); new=$@.$$$$; \
+	  if ! ls -lL --time-style=+%s $(MODEL_$*_INPUTS) > $$new; then rm -f $$new $(MODEL_DIR)/*_$*.txt; exit 1; fi; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
+
+# Sessions
+# A session writes its results only when it completes, so a failed one leaves no target behind.
+$(MODEL_DIR)/%_model.txt: $(MODEL_DIR)/model_inputs.txt $(MODEL_SOURCES)
+	@echo "check-model-boundary: model $(call model_mode,$*) $(call model_corner,$*), report in $(MODEL_DIR)/$*_model.log"
+	VIEW=model MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(MODEL_ENV) \
+	  $(STA) -exit -threads $(CHECK_THREADS) scripts/model_boundary.tcl > $(MODEL_DIR)/$*_model.log 2>&1 || \
+	  { grep -e '^ERROR' -e '^Error' $(MODEL_DIR)/$*_model.log; exit 1; }
+	grep '^model_boundary: .*, results in' $(MODEL_DIR)/$*_model.log
+
+$(MODEL_DIR)/%_flat.txt: $(MODEL_DIR)/flat_inputs.txt $(MODEL_SOURCES)
+	@echo "check-model-boundary: flat $(call model_mode,$*) $(call model_corner,$*), report in $(MODEL_DIR)/$*_flat.log"
+	VIEW=flat MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) $(MODEL_ENV) \
+	  $(STA) -exit -threads $(CHECK_THREADS) scripts/model_boundary.tcl > $(MODEL_DIR)/$*_flat.log 2>&1 || \
+	  { grep -e '^ERROR' -e '^Error' $(MODEL_DIR)/$*_flat.log; exit 1; }
+	grep '^model_boundary: .*, results in' $(MODEL_DIR)/$*_flat.log
+
+# Comparisons
+# Every session that can run does, and every pair of results is compared, before the target reports a failure.
+# The log holds one error line for each pin over the bound, of which the first few are shown.
 check-model-boundary:
-	mkdir -p $(MODEL_DIR)
 	status=0; \
-	for mode in $(MODEL_MODES); do \
-	  for corner in slow fast; do \
-	    for view in model flat compare; do \
-	      log=$(MODEL_DIR)/$${mode}_$${corner}_$${view}.log; \
-	      echo "check-model-boundary: $(STA) scripts/model_boundary.tcl, $$view $$mode $$corner, report in $$log"; \
-	      VIEW=$$view MODE=$$mode CORNER=$$corner $(MODEL_ENV) $(STA) -exit -threads $(CHECK_THREADS) \
-	        scripts/model_boundary.tcl > $$log 2>&1 || status=1; \
-	      grep -e '^ERROR' -e '^Error' -e '^model_boundary: .*, results in' -e '^model_boundary: .* compared' \
-	        -e '^BOUNDARY' -e '^LARGEST' -e '^HIDDEN' -e '^REFERENCE' $$log || status=1; \
-	    done; \
-	  done; \
+	$(MAKE) -k $(MODEL_RESULTS) || status=1; \
+	for session in $(MODEL_SESSIONS); do \
+	  log=$(MODEL_DIR)/$${session}_compare.log; \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  echo "check-model-boundary: compare $$mode $$corner, report in $$log"; \
+	  VIEW=compare MODE=$$mode CORNER=$$corner MODEL_DIR=$(MODEL_DIR) MODEL_BOUND_PS=$(MODEL_BOUND_PS) \
+	    $(STA) -exit scripts/model_boundary.tcl > $$log 2>&1 || status=1; \
+	  grep -m 5 -e '^ERROR' -e '^Error' $$log; \
+	  grep -e '^GROUP' -e '^SLEW' -e '^LOAD' -e '^HIDDEN' -e '^SUMMARY' $$log || status=1; \
 	done; \
 	exit $$status
 
+# FAILING INPUTS OF THE BOUNDARY CHECK
 # The model session is given a top SPEF that does not exist, and the comparison a flat result with one timed pin
-# taken out. Both must stop with their own error line.
+# taken out and one with a slew taken out. Each must stop with its own error line.
 MODEL_FAULT_DIR = $(MODEL_DIR)/fault
 
-check-model-boundary-fault:
+check-model-boundary-fault: $(MODEL_DIR)/func_slow_model.txt $(MODEL_DIR)/func_slow_flat.txt check-model-boundary-views-fault
 	mkdir -p $(MODEL_FAULT_DIR)
 	if VIEW=model MODE=func CORNER=slow $(MODEL_ENV) MODEL_DIR=$(MODEL_FAULT_DIR) TOP_SPEF=$(MODEL_FAULT_DIR)/missing.spef \
 	  $(STA) -exit -threads $(CHECK_THREADS) scripts/model_boundary.tcl > $(MODEL_FAULT_DIR)/spef.log 2>&1; then \
@@ -166,3 +210,24 @@ check-model-boundary-fault:
 	  > $(MODEL_FAULT_DIR)/pin.log 2>&1; then echo "model_boundary passed an unmatched pin"; exit 1; fi
 	grep '^ERROR model_boundary: u_slice_3/fill_data\[0\] is timed in the model view and has no pin in the flat view' \
 	  $(MODEL_FAULT_DIR)/pin.log
+	grep -v '^SLEW flat func slow u_slice_5 coef_data\[2\] ' $(MODEL_DIR)/func_slow_flat.txt > $(MODEL_FAULT_DIR)/func_slow_flat.txt
+	if VIEW=compare MODE=func CORNER=slow MODEL_DIR=$(MODEL_FAULT_DIR) $(STA) -exit scripts/model_boundary.tcl \
+	  > $(MODEL_FAULT_DIR)/slew.log 2>&1; then echo "model_boundary passed a missing slew"; exit 1; fi
+	grep '^ERROR model_boundary: u_slice_5/coef_data\[2\] has no SLEW line in the flat view' $(MODEL_FAULT_DIR)/slew.log
+
+# Release 1.0's views are written at an ideal input slew and are optimistic at SS by far more than the bound, so
+# the comparison on them must fail with the bound's line for func slow setup. The flat result is the check's own.
+MODEL_RELEASE_VIEWS ?= $(MODEL_SLICE)/guillemot_slice_CORNER.lib
+MODEL_VIEWS_FAULT_DIR = $(MODEL_FAULT_DIR)/views
+
+check-model-boundary-views-fault: $(MODEL_DIR)/func_slow_flat.txt
+	mkdir -p $(MODEL_VIEWS_FAULT_DIR)
+	VIEW=model MODE=func CORNER=slow $(MODEL_ENV) MODEL_DIR=$(MODEL_VIEWS_FAULT_DIR) SLICE_VIEWS=$(MODEL_RELEASE_VIEWS) \
+	  $(STA) -exit -threads $(CHECK_THREADS) scripts/model_boundary.tcl > $(MODEL_VIEWS_FAULT_DIR)/func_slow_model.log 2>&1
+	cp $(MODEL_DIR)/func_slow_flat.txt $(MODEL_VIEWS_FAULT_DIR)/func_slow_flat.txt
+	if VIEW=compare MODE=func CORNER=slow MODEL_DIR=$(MODEL_VIEWS_FAULT_DIR) MODEL_BOUND_PS=2.0 $(STA) -exit \
+	  scripts/model_boundary.tcl > $(MODEL_VIEWS_FAULT_DIR)/compare.log 2>&1; then \
+	  echo "model_boundary passed release 1.0's views"; exit 1; fi
+	grep -m 3 '^ERROR model_boundary: u_slice_[0-7]/.* func slow setup optimistic by +[0-9.]* ps, over the 2.0 ps bound' \
+	  $(MODEL_VIEWS_FAULT_DIR)/compare.log
+	grep '^SUMMARY   func   slow .* FAIL$$' $(MODEL_VIEWS_FAULT_DIR)/compare.log

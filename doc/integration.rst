@@ -91,13 +91,56 @@ RVTP, SLVTN and SLVTP) over the outline. The supply pins are the top's M9 straps
 Timing models
 ~~~~~~~~~~~~~
 
-The Liberty views are written in function mode only. Shift mode has no timing model, and shift timing at the chip
-uses the netlists, SPEF and shift constraints. Each view comes from a session with one corner loaded, because a view
-written with several corners loaded takes the slow clock-to-output. The session reads the function-mode SDC with
-`set_driving_cell` taken out, since `write_timing_model` would otherwise add the driver's delay to each arc, and
-times the extracted clock tree as propagated. The SRAM views exist at the typical corner only. All three sessions
-therefore read the same SRAM Liberty, and the slice's arcs include the 10% SRAM derate of the slice constraints. The
-top's view times each slice through the slice's view of the same corner.
+Releases 1.0 and 1.1 carry `write_timing_model` views in function mode only, written in one session per corner from
+the function-mode SDC with `set_driving_cell` taken out. Their check arcs are single values at an ideal input
+transition and their inputs have no `max_transition`, so they hold only near the conditions of that session.
+
+Release 1.2 replaces them by characterized views of the same layouts (`flow/characterize.tcl`). Each level has a
+view for each mode and corner, and one view a corner for both modes, which is what the top's sign-off reads for the
+slices. The session loads one corner, reads the level's routed database and SPEF and the mode's SDC without driving
+cell, port loads or clock uncertainty, and times the extracted clock tree as propagated. It then sets each
+combination of the table indices on the ports and reads the slack at every port.
+
+- Setup and hold at every input are tables over the input's transition and the clock pin's transition. They count
+  from the clock edge at the block's clock pin and contain the block's own 5% OCV derates (and the 10% derate of
+  the SRAM views in the slice), because timers do not derate check arcs. A port bounded by `set_max_delay` (the
+  resets in function mode) counts from that bound, not from the period.
+- Clock-to-output at every output is a table over the clock pin's transition and the output load, nominal, without
+  derates. The chip must derate these arcs by its own OCV, as the top's sign-off derates the slices by 5%. The kit's
+  pins have smaller capacitances in early analysis than in late, so each output has two `rising_edge` arcs: the late
+  one, and an early one conditioned `when` the clock pin is high, which it is just after its rising edge. A timer
+  takes the larger in late analysis and the smaller in early analysis. Neither level has a combinational arc.
+- The clock tree paths are tables over the clock pin's transition. At the slice they give the earliest and latest
+  arrival over its registers; at the top the early and late latency of the reference register of the port budgets.
+- An input's capacitance is its net inside the block, early and late (`rise_capacitance_range`). A clock pin's net is
+  long, and its resistance hides part of its capacitance, so a clock pin gives the lumped capacitance that loads the
+  clock driver of the level above as the extracted net does: BUFx12f for the slice (the top's tap buffers) and BUFx4
+  for the top (the hand-off SDC's driver).
+- Every input carries a `max_transition` and every output a `max_capacitance` at the largest index characterized.
+
+.. list-table:: Table indices and limits
+   :header-rows: 1
+
+   * - level
+     - data input transition
+     - clock pin transition
+     - output load
+     - limits the chip must honour
+   * - slice
+     - 5, 10, 20, 40, 80, 160, 240, 320 ps
+     - 16, 24, 32, 40 ps
+     - 0.5, 1, 2, 4, 8, 16, 32 fF
+     - 320 ps at inputs, 40 ps at `clk_pix`, 32 fF at outputs
+   * - top
+     - 5, 10, 20, 40, 80, 160, 240, 320 ps
+     - 8, 16, 24, 36, 48 ps
+     - 1, 2, 5, 10, 20 fF
+     - 320 ps at inputs, 48 ps at `clk_pix` and `clk_apb`, 20 fF at outputs
+
+The reasons for the ranges are in the run record (Timing models). The views are not valid outside these limits, or
+where several inputs that meet in one gate before the first register see different transitions, because each was
+characterized with every input at the same transition. The clock pin capacitance holds for a driver near the
+reference one. The SRAM views exist at the typical corner only, so the SRAM derate is the same at all corners.
 
 Netlists
 ~~~~~~~~
@@ -583,75 +626,16 @@ Timing model at the slice boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 `make check-model-boundary` (`scripts/model_boundary.tcl`) times the top twice, once on the slice's Liberty view and
-once flat with the slice netlist and SPEF, and compares the worst slack through each slice pin, setup at SS and hold
-at FF in both modes. The difference is the model's slack less the flat slack, and a positive difference means that
-the model is optimistic. Pins whose worst path starts or ends at a block port are kept apart from those between
-registers, because each view puts the port budgets on a reference register of its own.
+once flat with the slice netlist and SPEF in all eight instances, and compares the worst slack through each slice pin:
+setup at SS and TT and hold at TT and FF, in both modes. The difference is the view's slack less the flat slack, so a
+positive difference means that the view is optimistic, and the check fails beyond 2 ps of optimism.
 
-.. list-table:: Model slack less flat slack at the slice pins, paths between registers, function mode, run 15
-   :header-rows: 1
-
-   * - instance
-     - setup at SS, inputs
-     - setup at SS, outputs
-     - hold at FF, inputs
-     - hold at FF, outputs
-   * - `u_slice_0`
-     - +49.2 ps
-     - +3.9 ps
-     - +6.2 ps
-     - +6.5 ps
-   * - `u_slice_1`
-     - +27.9 ps
-     - +3.5 ps
-     - +6.1 ps
-     - +6.4 ps
-   * - `u_slice_2`
-     - +38.6 ps
-     - +3.3 ps
-     - +6.5 ps
-     - +6.1 ps
-   * - `u_slice_3`
-     - +38.3 ps
-     - +3.4 ps
-     - +6.7 ps
-     - +5.8 ps
-   * - `u_slice_4`
-     - +28.6 ps
-     - +3.6 ps
-     - +5.4 ps
-     - +6.2 ps
-   * - `u_slice_5`
-     - +28.5 ps
-     - +3.4 ps
-     - +5.4 ps
-     - +6.3 ps
-   * - `u_slice_6`
-     - +44.2 ps
-     - +2.8 ps
-     - +6.2 ps
-     - +6.2 ps
-   * - `u_slice_7`
-     - +43.9 ps
-     - +2.8 ps
-     - +6.1 ps
-     - +6.2 ps
-
-Each entry compares the worst slack over the instance's pins in that direction. Pin by pin, the model is optimistic
-by up to +70.3 ps of setup (`u_slice_7/cfg_hstep[3]`, 366.9 ps on the model, 296.6 ps flat) and is pessimistic in
-setup at no pin. In hold it ranges from +7.1 ps (`u_slice_3/fill_column[0]`) to -21.8 ps
-(`u_slice_1/coef_data[11]`). The scan pins, whose paths start or end at block ports, read up to +58.5 ps of setup
-(`u_slice_7/scan_in[1]`) and from +6.0 ps to -18.7 ps of hold. No pin meets on the model and misses flat, at
-either corner.
-
-The slice's Liberty arcs are scalar values written without a driving cell, which is to say at an ideal input slew.
-The top drives some slice inputs slowly, up to the kit's 320 ps limit, and these inputs take longer in the slice's
-first cells than the model says. The hold optimism of about 6 ps at the outputs comes from one clock-to-output value
-that the model uses for both min and max. Across the slice boundary the flat run is the reference.
-
-The table is function mode. In shift mode the same comparison on run 15 finds the model optimistic by up to +65.3 ps
-of setup at SS between registers (`u_slice_6/coef_data[30]`), hold differences from +7.1 ps to -21.8 ps at FF, and
-again no pin that meets on the model and misses flat.
+On release 1.1's top, release 1.0's views (which release 1.1 keeps) are optimistic by up to +70.3 ps of setup at SS
+(`u_slice_7/cfg_hstep[3]`) and +7.1 ps of hold at FF (`u_slice_3/fill_column[0]`), because their arcs are single
+values at an ideal input transition. Release 1.2's views are within +0.9 ps of flat timing at every pin, mode and
+corner but one: `u_slice_3/scan_out[0]` is +2.1 ps optimistic in setup at TT, where a BUFx2 inside the slice drives
+7.6 fF of wire to the pin and the top hangs 17.2 fF more on it. The per-group figures are in the run record (Timing
+models). Across the slice boundary the flat run stays the reference.
 
 Release 1.1
 -----------
@@ -676,6 +660,25 @@ none moved, wire length 236,290 um (231,117 um), power 408.65 mW (408.57 mW), si
 (525.6 ps) and skew 45.8 ps (42.6 ps); IR drop is unchanged at 7.687 mV. In the flat run over both levels, hold at FF
 is +2.8 ps (+4.1 ps).
 
+Release 1.2
+-----------
+
+Release 1.2 changes the Liberty views of both levels (section Timing models) and nothing else: the layouts, netlists,
+SPEF, LEF, GDS and SDC files are release 1.1's. `make handoff RELEASE=1.2` writes its views to
+`build/release_1_2/handoff`, with release 1.1's files and, for each level, a view per mode and corner
+(`guillemot_func_slow.lib` and so on, `guillemot_slice_func_slow.lib` and so on) and one per corner for both modes
+(`guillemot_slow.lib`, `guillemot_slice_slow.lib` and so on). The top's sign-off of release 1.2 reads the slices'
+views for both modes.
+
+For integration:
+
+- Time the block with `guillemot_MODE_CORNER.lib` in each mode, or with `guillemot_CORNER.lib` in both.
+- Derate the delay arcs by the chip's own OCV and the check arcs not at all, since the block's derates are inside
+  them.
+- Hold `clk_pix` and `clk_apb` to 48 ps of transition, the data inputs to 320 ps and the outputs to 20 fF.
+- Balance the chip's clock to the clock tree paths of the view, which give the reference register's early and
+  late latency over the clock pin's transition.
+
 Known weaknesses and what was not run
 -------------------------------------
 
@@ -694,9 +697,13 @@ Known weaknesses and what was not run
   slice pins at the top and taking the SRAMs as black boxes.
 - Sign-off DRC ran on a sample of windows (354 of 1,770 at the top in run 15, 40 of 196 in the slice in run 13),
   and markers in rules that stock blocks break too are not judged.
-- Shift mode has no Liberty view, and the Liberty tree paths do not follow the slew of the chip's clock driver.
+- In releases 1.0 and 1.1, shift mode has no Liberty view, and the Liberty tree paths do not follow the slew of the
+  chip's clock driver. Release 1.2's views have both (section Timing models).
 - No capture patterns were run, and fault coverage is unknown. Dynamic IR drop, electromigration and crosstalk were
   not analysed.
-- The slice's timing model is optimistic at inputs that the top drives slowly and, by about 6 ps of hold, at its
-  outputs (section Timing model at the slice boundary). No pin meets on the model and misses flat, and the flat run
-  is the reference.
+- The slice's timing model of releases 1.0 and 1.1 is optimistic at inputs that the top drives slowly and, by about
+  6 ps of hold, at its outputs. Release 1.2's is within 0.9 ps at every slice pin but `u_slice_3/scan_out[0]`,
+  2.1 ps optimistic in setup at TT (section Timing model at the slice boundary). The flat run is the reference.
+- The characterized views assume that every input of a level sees one transition, since each was characterized
+  with all inputs at the same value. Where inputs with different transitions meet in one gate before the first
+  register (the APB decode of the top), a timer reads the view with the transition of the pin alone.

@@ -283,6 +283,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 on the changed nets (router)
      - Slice clock balance
+   * - 21
+     - release 1.2 in development: both levels' views characterized on release 1.1's layouts, and the top's
+       release 1.2 sign-off on the new slice views
+     - views and sign-off; layouts unchanged
+     - release 1.1's
+     - 1,900.9 (top, sign-off)
+     - +2.1 (sign-off)
+     - 0.0
+     - +2.8 (FF; sign-off)
+     - none
+     - 0 (sign-off)
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

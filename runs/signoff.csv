@@ -27,6 +27,20 @@ guillemot-release_1_1,setup_slack_ns,0.002062
 guillemot-release_1_1,synth_cells,10497
 guillemot-release_1_1,timed_endpoints,12616
 guillemot-release_1_1,wire_length_um,236290
+guillemot-release_1_2,bench_gpixel_per_s,2.2419
+guillemot-release_1_2,cell_area_um2,1900.88
+guillemot-release_1_2,core_area_um2,171955
+guillemot-release_1_2,die_area_um2,173861
+guillemot-release_1_2,excepted_endpoints,2296
+guillemot-release_1_2,exceptions,14
+guillemot-release_1_2,hold_slack_ns,0.00279
+guillemot-release_1_2,max_delays_ns,10.889
+guillemot-release_1_2,period_ns,0.889
+guillemot-release_1_2,power_mw,408.642
+guillemot-release_1_2,setup_slack_ns,0.002062
+guillemot-release_1_2,synth_cells,10497
+guillemot-release_1_2,timed_endpoints,12616
+guillemot-release_1_2,wire_length_um,236290
 guillemot_slice,bench_gpixel_per_s,2.2419
 guillemot_slice,cell_area_um2,4147.72
 guillemot_slice,core_area_um2,17246.9

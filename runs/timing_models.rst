@@ -1,0 +1,287 @@
+Timing models
+=============
+
+Release 1.2 changes the timing views of both levels and nothing else: the slice is release 1.0's and the top
+release 1.1's, both unchanged. Chip integration times the block through the top's Liberty view, and the top's
+sign-off times each slice through the slice's view, so both views must hold at their pins.
+
+Cause
+-----
+
+`write_timing_model` gave every check arc one value, taken at an ideal input transition, and no input a
+`max_transition`. `make check-model-boundary` on run 15 found the slice's view optimistic against flat timing by
+up to 70.3 ps of setup at SS, at slice inputs that the top drives slowly, and by 7.1 ps of hold at FF. The top's
+view has the same form. Three more faults came out while the new views were checked against flat timing:
+
+- The views carried the level's 5% derates inside their delay arcs, and the level above derates every cell, a
+  block's view too, by its own 5%. Late arrivals were counted twice and early arrivals taken from the late value.
+- The kit's input pins have a smaller capacitance in early analysis than in late (BUFx12f: 1.84 against 2.34 fF), so
+  even without derates a slice output's early arrival lies up to 16.1 ps below its late one at SS (`out_data[7]`),
+  7.6 ps at FF. One table cannot hold both.
+- The slice's clock pin feeds a long net (6.5 fF of wire before the first buffer). Given as its total of 8.9 fF, it
+  made the top's tap buffers 2.1 to 2.5 ps slower than flat timing does, and every slice input 2.0 to 2.5 ps
+  optimistic at SS.
+
+Characterization
+----------------
+
+`flow/characterize.tcl` runs on the routed database and extracted SPEF of one level, in a session of one mode and
+one corner, through the level's own constraints (the top's through the slices' new views). The SDC is read with
+the tree not yet taken as built, so that every port delay counts from the clock edge at the block's pin, and without
+the driving cell, the port loads and the clock uncertainty, which belong to the level above. For each combination
+of the table indices it sets `set_input_transition` on the data inputs and the clock pins and `set_load` on the
+outputs (reading the SPEF again after each load, since OpenSTA otherwise times the port's net without its
+parasitics) and reads the slack at every port:
+
+- setup is the capture edge less the slack and the input delay, hold the input delay less the slack, with the
+  level's derates in;
+- clock-to-output, late and early, is read with the derates unset, and written as two `rising_edge` arcs, the early
+  one conditioned `when` the clock pin is high, so that a timer takes the smaller in early analysis;
+- the clock tree paths are the registers' earliest and latest arrivals (slice) or the reference register's early and
+  late latency (top);
+- each clock pin's capacitance is the lumped load at which the clock driver of the level above (BUFx12f for the
+  slice, the hand-off's BUFx4 for the top) has the same delay as into the extracted net, early and late. The
+  driver's delay into the net is its arrival at the net's loads less the wire's delay from an ideal edge.
+
+`write_timing_model` in the same session gives the cell, pins, buses and capacitances, and its timing groups are
+replaced (`flow/view_liberty.tcl`). The first condition also checks that every port path is one that the view can
+hold: no path from an input to an output, every input captured by the clock of its input delay or bounded by a
+`set_max_delay` from the port, every output an output delay of its own clock. `flow/merge_views.tcl` then writes one
+view a corner for both modes, with the larger constraint and the wider delay range of the two.
+
+Table indices
+-------------
+
+The slice's input transitions reach the kit's 320 ps limit, which the top's ECO holds every slice pin to. In flat
+timing of release 1.1 the top delivers 20.3 to 284.7 ps at SS to the timed slice inputs of all eight instances
+(median 107.2 ps, the largest at `u_slice_7/cfg_hstep[3]`) and 9.4 to 253.8 ps at FF, so the index runs from 5 to
+320 ps, doubling up to 160 ps and in steps of 80 ps above. The slice clock pin sees 27.5 to 37.0 ps at SS and 18.7 to
+21.8 ps at FF from the top's tap buffers, which the index of 16 to 40 ps covers. The slice outputs carry 0.6 to 19.9
+fF of the top's wire and pins, covered by 0.5 to 32 fF.
+
+The top's inputs take 5 ps (a fast driver) to 320 ps. Its clock pins see 9.8 ps (`clk_pix`) and 19.0 ps (`clk_apb`)
+at FF and 19.2 and 39.0 ps at SS from the hand-off SDC's BUFx4, so the clock index runs from 8 to 48 ps. The
+hand-off SDC loads every output with 5 fF, inside the load index of 1 to 20 fF.
+
+Each input's `max_transition` and each output's `max_capacitance` is the largest index, so the level above is held
+to where the tables were measured.
+
+Slice view against flat timing
+------------------------------
+
+`make check-model-boundary` times release 1.1's top twice at every mode and corner, once with the slices as their
+views and once flat with the slice netlist and SPEF in all eight instances, and compares the worst slack through
+every slice pin: setup at SS and TT, hold at TT and FF. It fails where the view is more than 2 ps optimistic. Run
+21 read release 1.0's views and the new ones (run 21's slice views) against the same flat sessions:
+
+.. list-table:: View slack less flat slack by pin group, function mode, largest and smallest over all eight slices (ps)
+   :header-rows: 1
+
+   * - group
+     - setup SS, release 1.0
+     - setup SS, new
+     - setup TT, new
+     - hold TT, new
+     - hold FF, release 1.0
+     - hold FF, new
+   * - `fill_*` inputs
+     - +55.0 / +14.4
+     - +0.8 / +0.2
+     - +0.1 / -0.5
+     - +0.6 / +0.2
+     - +7.1 / -14.8
+     - +0.9 / +0.4
+   * - `seq_*` inputs
+     - +62.8 / +27.2
+     - +0.6 / +0.3
+     - -0.1 / -0.3
+     - +0.5 / +0.2
+     - +3.1 / -19.4
+     - +0.9 / +0.4
+   * - `cfg_*` inputs
+     - +70.3 / +16.7
+     - +0.6 / +0.2
+     - -0.1 / -0.4
+     - +0.6 / +0.2
+     - +6.8 / -20.3
+     - +0.9 / +0.4
+   * - `coef_*` inputs
+     - +65.3 / +27.3
+     - +0.7 / +0.3
+     - -0.0 / -0.3
+     - +0.5 / +0.2
+     - +1.6 / -21.8
+     - +0.9 / +0.4
+   * - `scan_in` inputs
+     - +61.2 / +26.6
+     - +0.6 / +0.3
+     - -0.1 / -0.3
+     - +0.5 / +0.2
+     - +0.8 / -20.3
+     - +0.9 / +0.4
+   * - `rst_pix_n`
+     - +57.5 / +45.9
+     - +0.6 / +0.3
+     - -0.1 / -0.3
+     - +0.5 / +0.2
+     - -6.5 / -13.7
+     - +0.9 / +0.4
+   * - `out_*` outputs
+     - +3.9 / +2.7
+     - +0.1 / -1.1
+     - +0.7 / +0.1
+     - +0.1 / -0.5
+     - +6.6 / +5.4
+     - -0.3 / -0.8
+   * - `scan_out` outputs
+     - +8.6 / +2.9
+     - +0.1 / -3.8
+     - +2.1 / -0.0
+     - +1.5 / -0.4
+     - +6.0 / -3.6
+     - +0.3 / -0.7
+
+A positive figure is optimism. Shift mode gives the same figures within 0.1 ps but for hold at `scan_in`, where the
+new view is up to 4.2 ps pessimistic at TT. The comparison's own summary lines::
+
+    SUMMARY   func   slow    optimism +0.8 ps (setup at u_slice_6/fill_data[10]), pessimism -3.8 ps (setup at u_slice_5/scan_out[0]), 0 pins over the 2.0 ps bound: PASS
+    SUMMARY   func   typical optimism +2.1 ps (setup at u_slice_3/scan_out[0]), pessimism -0.5 ps (setup at u_slice_3/fill_data[8]), 1 pins over the 2.0 ps bound: FAIL
+    SUMMARY   func   fast    optimism +0.9 ps (hold at u_slice_5/fill_data[23]), pessimism -0.8 ps (hold at u_slice_3/out_data[4]), 0 pins over the 2.0 ps bound: PASS
+    SUMMARY   shift  typical optimism +2.1 ps (setup at u_slice_3/scan_out[0]), pessimism -4.2 ps (hold at u_slice_1/scan_in[1]), 1 pins over the 2.0 ps bound: FAIL
+
+The one pin over the bound is `scan_out[0]` of `u_slice_3` at TT, by 0.1 ps. Inside the slice its chain's last
+register drives a BUFx2 whose net runs 7.6 fF of wire to the pin, and at the top that pin carries 17.2 fF more. The
+view measures the pair with the load lumped at the pin, while flat timing sees one resistive net behind the BUFx2,
+and the difference is 3.1 ps over the 411 ps from the tap buffer to the chip pin at TT. It is pessimistic at SS
+(-3.8 ps at `u_slice_5`, whose pin carries 19.4 fF) and within 0.4 ps at FF. This stays a listed failure of the
+check (signoff/pending, `model_boundary`).
+
+The same comparison on release 1.0's views fails at every mode and corner (1307 pins over the bound in function mode
+at SS), which is the check seen to fail (`make check-model-boundary-views-fault`).
+
+Release 1.2's sign-off
+----------------------
+
+`signoff run signoff/guillemot_release_1_2.toml --record` on run 21 timed release 1.1's routed top, copied unchanged,
+through the new slice views, and ended (runs/release_1_2_run21_signoff.txt)::
+
+    PASS  frozen       5 of 5 items passed, 211 s
+    PASS  slack        39 of 39 items passed, 277 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS guillemot-release_1_2: 31 passed; not applicable: antenna, rebuilt, record
+
+Sign-off refused release 1.1's final database as the `[frozen]` start of its own copy ("frozen.start is the final
+layout itself"), so the start is release 1.1's final DEF, which the flow wrote with that database. No cell was added
+or removed.
+
+.. list-table:: Worst slack of the top (ps)
+   :header-rows: 1
+
+   * - figure
+     - sign-off, release 1.0's slice views (release 1.1, run 19)
+     - sign-off, new slice views (run 21)
+     - flat timing over both levels (run 19)
+   * - setup at SS
+     - +2.1
+     - +2.1
+     - +2.1
+   * - hold at FF
+     - +3.2
+     - +2.8
+     - +2.8
+
+The worst setup path lies inside the top and is unchanged. The worst hold path at FF (`u_scatter.fill_data[17]` to
+`u_scatter.fill_data[77]`) is between spine registers, and moves with the load that the slice clock pins put on the
+top's tap buffers, which the new views give as the net's effective 7.2 fF at FF against the total of 9.4 fF. With
+the new views sign-off reads it as flat timing does.
+
+Top view against flat timing
+----------------------------
+
+`make check-top-model-boundary` (`scripts/top_model_boundary.tcl`) times the top's view in a wrapper and the top's
+netlist flat with its own and the slices' SPEF, under the top's mode SDC with plain port delays, at 23 chip-side
+conditions: every index point and midpoint of the input transition, the clock transition and the load, and a few
+off-centre combinations. After each change of load it reads the output nets' parasitics again, since OpenSTA
+otherwise times those nets without them. It fails where the view's slack exceeds flat slack by more than 2 ps.
+Release 1.1's views (single values) fail it by up to +1,321.6 ps (`scan_out[2]` at 737 fF), and the fault target
+(`make check-top-model-boundary-fault`) sees it name `src_data[5]` once its setup table is shifted by 20 ps.
+
+On run 21's views, each mode against its own view:
+
+.. list-table:: Top view slack less flat slack, function mode, over all 23 conditions (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - `src_*`, `pix_*` inputs
+     - +0.1 / -0.2
+     - +0.2 / -0.1
+     - +0.1 / -0.1
+     - +0.1 / -0.1
+   * - `pix_*`, `src_ready` outputs
+     - +0.2 / -0.4
+     - +0.3 / -0.2
+     - +0.2 / -0.4
+     - +0.3 / -0.2
+   * - `apb_*` inputs
+     - +2.8 / -0.3
+     - +0.2 / -0.7
+     - +0.4 / -0.1
+     - +0.1 / -0.3
+   * - `apb_*` outputs
+     - +0.3 / -0.0
+     - +2.1 / -0.3
+     - +0.2 / -0.0
+     - +0.0 / -0.2
+   * - `scan_in` inputs
+     - +0.6 / -0.1
+     - +0.2 / -0.4
+     - +0.1 / -0.8
+     - +1.0 / -0.1
+   * - `scan_out` outputs
+     - +0.4 / -3.8
+     - +3.5 / -0.4
+     - +3.5 / -0.2
+     - +0.3 / -3.0
+   * - `rst_*` inputs
+     - +0.0 / -0.0
+     - untimed
+     - +0.0
+     - untimed
+
+::
+
+    top_model_boundary: compare func slow FAIL, 141 of 24932 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[20] hold rise condition 1
+    top_model_boundary: compare func typical FAIL, 23 of 24932 slacks optimistic by more than 2.0 ps, worst +2.3 ps at scan_out[12] setup fall condition 19
+    top_model_boundary: compare func fast FAIL, 69 of 24932 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[12] setup fall condition 19
+    top_model_boundary: compare shift slow FAIL, 198 of 24748 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[20] hold rise condition 1
+
+Two causes remain, both listed (signoff/pending, `top_model_boundary`):
+
+- `scan_out[12]`, `scan_out[13]` and `scan_out[20]` carry the chains whose last slice register drives a long wire
+  inside its slice (the pin that misses in the slice's check), so the top's view takes the slice view's error and
+  adds the same effect at its own pins; they are over the bound at every condition.
+- The APB ports miss only at condition 19 (input 120 ps, clock 20 ps, load 7.5 fF), a midpoint in all three
+  indices, by up to 2.8 ps. The APB paths are several gates deep, and their timing is not linear between index
+  points 40 ps of input transition and 8 ps of clock transition apart.
+
+The comparison reads each mode's own view. The view for both modes carries the function-mode arcs of the scan chains
+that shift mode leaves untimed (`scan_in[34]`, `scan_in[35]`, `scan_out[32]`), which the check counts as timed on
+one side only.
+
+What was not run or checked
+---------------------------
+
+- Release 1.2 is not recorded from a clean checkout yet; every figure here is run 21's, on release 1.1's build
+  (run 19) and the views characterized from it.
+- `make signoff` with the new streams was run only with stand-in commands, which checked its order and its failure
+  handling; its time is not measured.
+- The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2, and it was not run again.
+- The views are read by OpenSTA only. The early delay arc's `when` condition on the clock pin keeps it beside the
+  late arc in OpenSTA; other timers were not tried.
+- The shift-mode views come from OpenSTA, which passes no clock edge through a clock gate whose test enable is held,
+  as in shift mode. Registers behind the gates are therefore left out of both the shift views and the flat sessions
+  that check them.

@@ -14,12 +14,19 @@ both modes, the 100 ps skew (87.4 ps at SS), the 595 ps insertion delay and ever
 not signed off as a whole, because the flat run misses the plan's 30 ps budget for the skew inside a slice (32.3 ps at
 SS), so `make signoff` reports that item as a failure. Four attempts at it are recorded in runs/ (Slice clock
 balance); the fourth, a clock-only ECO on the released slice, did not meet 30 ps at both corners with the slice's
-port registers kept, so no release 1.2 was made. `rtl/` and `tb/` are locked at release 1.0.
+port registers kept, so it made no release. `rtl/` and `tb/` are locked at release 1.0.
 
 Release 1.1 (commit df5a8ec) adds a count of lost line requests as a functional ECO on release 1.0's routed top. Run
 19 built it from a clean checkout, and its ECO configuration gives SIGNOFF PASS (32 checks) with its `[frozen]` keeps
 and goal met; like release 1.0 it is not signed off as a whole, for the same skew inside a slice (section Release 1.1
 below).
+
+Release 1.2 (not yet made) replaces the timing views of both levels by views characterized as tables over
+transition and load, in both modes, on the unchanged layouts of release 1.1. Development run 21 gave SIGNOFF PASS
+for release 1.2's configuration of the top, timed through the new slice views with its `[frozen]` keeps. The new
+slice views lie within 0.9 ps of flat timing at every slice pin but one (2.1 ps optimistic at TT) and the top's
+within 1.0 ps at every port but three scan outputs and, at one condition, the APB ports (up to 3.5 ps), against a
+2 ps bound, so both boundary checks stay listed as failing (section Release 1.2 below).
 
 ## Targets
 
@@ -88,10 +95,14 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   loads that runs round a slice keeps repair_design's buffer beside its driver (on run 15 no such net misses setup,
   hold or slew). Both clock trims of the released layouts balance at SS only, so the clock pins inside a slice spread
   wider at FF (19.5 ps) than at SS (12.2 ps). The clock balance of the fourth attempt weighs both corners, but it
-  judges sizes on the released wires, and routing the changed nets moved the result by more than the gap. The slice's timing model is written at an
-  ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of setup at SS
-  and 7.1 ps of hold at FF (`make check-model-boundary` on run 15); no pin meets on the model and misses flat, and the
-  flat run is the reference.
+  judges sizes on the released wires, and routing the changed nets moved the result by more than the gap. The slice's timing model of releases 1.0 and 1.1 is
+  written at an ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of
+  setup at SS and 7.1 ps of hold at FF (`make check-model-boundary` on release 1.1's top, run 21); no pin meets on the
+  model and misses flat, and the flat run is the reference.
+- Open for release 1.2 (signoff/pending): the characterized views miss the 2 ps bound of their boundary checks at a
+  few pins, the slice's at `u_slice_3/scan_out[0]` (+2.1 ps at TT), where a weak driver inside the slice feeds a long
+  wire and the top a long net, and the top's at the scan outputs of those chains (+3.5 ps) and, midway between index
+  points, at the APB ports (+2.8 ps). Release 1.2 is to be recorded from a clean checkout once they pass.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
   checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
@@ -152,6 +163,39 @@ configuration. The ECO configuration gave SIGNOFF PASS (32 checks, its figures w
   project's own checks on it pass except the slices' internal skew in flat timing, which fails as on release 1.0.
 - The record is in runs/ (Release 1.1).
 
+## Release 1.2
+
+Release 1.2 changes the timing views only. The layouts are release 1.1's (the slice of release 1.0, the top of
+release 1.1), `rtl/` and `tb/` stay locked, and the skew inside a slice stays listed as it is. It is not made yet:
+its views, checks and configuration are in place and were run in development run 21, and the release is to be
+recorded from one `make signoff` at its commit from a clean checkout. Releases 1.0 and 1.1 build as before.
+
+- `flow/characterize.tcl` characterizes each level on its routed database and SPEF, one mode and corner a session,
+  through the level's own constraints (the top through the slices' new views): setup and hold at every input over
+  the input's and the clock pin's transition, clock-to-output late and early over the clock pin's transition and the
+  load, clock tree paths over the clock pin's transition, a `max_transition` on every input and a `max_capacitance`
+  on every output. `flow/merge_views.tcl` writes one view a corner for both modes, which the top's sign-off reads.
+  The integration notes (section Timing models) give the conventions and ranges.
+- `signoff/guillemot_release_1_2.toml` times release 1.1's routed top, copied unchanged, through the new slice
+  views, with a `[frozen]` table against release 1.1's final top (ports, pins, pin order, outline and placement,
+  nothing excepted) and goals of no cell added or removed.
+- `make check-model-boundary` holds the slice's view to flat timing at every slice pin of all eight instances, and
+  `make check-top-model-boundary` the top's view to the top timed with both levels' netlists and SPEF, at the chip
+  side's index points and between them. Both fail beyond 2 ps of optimism, at every corner and in both modes.
+- `make signoff` now runs in three streams of eight, four and three threads (`scripts/signoff.sh`), and adds
+  release 1.2's views, sign-off and checks.
+
+Run 21, the rows that change (development, on run 19's build; release 1.2 is not recorded yet):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| top sign-off, release 1.2 configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `[frozen]` 5 of 5; no cell added or removed | run 21 |
+| pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | run 21 |
+| slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +0.9 ps at every pin, mode and corner but `u_slice_3/scan_out[0]`, +2.1 ps in setup at TT (release 1.0's views: +70.3 ps) | run 21 |
+| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at every port but `scan_out[12]`, `scan_out[13]`, `scan_out[20]` (+3.5 ps) and the APB ports at one condition (+2.8 ps) (release 1.1's views: +1,321.6 ps) | run 21 |
+
+The record is in runs/ (Timing models).
+
 ## Using it
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and its `sta`,
@@ -166,17 +210,23 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
     make check-eco-wires # the ECO route's wiring copy, comparison and patch search, seen to fail on broken wiring
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
+    make r12-views               # release 1.2: both levels' characterized views, in build/release_1_2
+    make check-model-boundary MODEL_TOP=build/release_1_1/top MODEL_VIEWS=build/release_1_2/slice/guillemot_slice_CORNER.lib
+    make check-top-model-boundary TOP_MODEL_TOP=build/release_1_1/top TOP_MODEL_VIEW=build/release_1_2/top/guillemot_MODE_CORNER.lib
+    make handoff RELEASE=1.2     # release 1.2's views in build/release_1_2/handoff
     make clock-eco-layout        # the fourth slice clock attempt (no release), in build/clock_eco
     make check-slice-skew SKEW_STAGE=clock_eco_routed  # the pair rule on a slice alone, against release 1.0's port registers
     make signoff         # every level to GDS, then signoff and the project's own checks
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice,
 `--only lock,design,bench` of release 1.1 on the patched copy, the slice flow through global placement with the
-floorplan check, and `signoff run --early` on both levels. `make signoff` builds both releases and runs `signoff run`
-on the slice, the top and release 1.1's top, each followed by the project's own checks on that release: the floorplan and scan targets, a four-state
-simulation in Icarus, the other targets that sign-off does not measure, the scan shift simulation through all 36
-chains, and flat timing in `sta` over both levels at SS and FF in both modes (setup, hold, slew, insertion delay,
-skew and the bank-to-window paths). Each own check has a `-fault` target
+floorplan check, and `signoff run --early` on both levels. `make signoff` builds the three releases and runs
+`signoff run` on the slice, the top, release 1.1's top and release 1.2's top, with the project's own checks: on
+releases 1.0 and 1.1 the floorplan and scan targets, a four-state simulation in Icarus, the other targets that
+sign-off does not measure, the scan shift simulation through all 36 chains, and flat timing in `sta` over both levels
+at SS and FF in both modes (setup, hold, slew, insertion delay, skew and the bank-to-window paths); on release 1.2 the
+boundary checks of both levels' views. The steps run side by side in three streams whose threads add up to 15, and
+their logs and times are in `build/signoff_run`. Each own check has a `-fault` target
 that shows it failing on a broken input. Stages are keyed on a stamp of each source file's content, so a fresh
 checkout rebuilds only what changed.
 

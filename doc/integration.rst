@@ -127,14 +127,14 @@ combination of the table indices on the ports and reads the slack at every port.
      - output load
      - limits the chip must honour
    * - slice
-     - 5, 10, 20, 40, 80, 160, 240, 320 ps
-     - 16, 24, 32, 40 ps
-     - 0.5, 1, 2, 4, 8, 16, 32 fF
+     - 5, 10, 20, 30, 40, 60, 80, 120, 160, 200, 240, 280, 320 ps
+     - 16 to 40 ps in steps of 4
+     - 0.5, 1, 2, 3, 4, 6, 8, 12, 16, 20, 24, 32 fF
      - 320 ps at inputs, 40 ps at `clk_pix`, 32 fF at outputs
    * - top
-     - 5, 10, 20, 40, 80, 160, 240, 320 ps
-     - 8, 16, 24, 36, 48 ps
-     - 1, 2, 5, 10, 20 fF
+     - as the slice
+     - 8, 12, 16, 20, 24, 30, 36, 42, 48 ps
+     - 1, 1.5, 2, 3, 5, 7.5, 10, 15, 20 fF
      - 320 ps at inputs, 48 ps at `clk_pix` and `clk_apb`, 20 fF at outputs
 
 The reasons for the ranges are in the run record (Timing models). The views are not valid outside these limits, or

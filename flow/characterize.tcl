@@ -12,13 +12,16 @@ file mkdir $view_dir
 # TABLE INDICES
 # Transitions in ps, loads in fF. The reasons for each range are in the run record (Timing models).
 # Slice: inputs up to the kit's 320 ps limit, which the top's repair holds every slice pin to; the clock pin
-# from 16 to 40 ps around the top tree's 18 to 37 ps; loads around the 0.8 to 27 fF that the top hangs on a slice
+# from 16 to 40 ps around the top tree's 18 to 37 ps; loads around the 0.6 to 20 fF that the top hangs on a slice
 # output. Top: inputs from a fast driver up to 320 ps; the clock pins around the 10 to 39 ps that the hand-off's
-# BUFx4 gives at FF and SS; loads around the hand-off's 5 fF.
+# BUFx4 gives at FF and SS; loads around the hand-off's 5 fF. The points lie close enough for the tables to be
+# read between them within a fraction of a ps, which the APB paths of the top need.
 if {$level eq "slice"} {
-  set index [dict create input {5 10 20 40 80 160 240 320} clock {16 24 32 40} load {0.5 1 2 4 8 16 32}]
+  set index [dict create input {5 10 20 30 40 60 80 120 160 200 240 280 320} clock {16 20 24 28 32 36 40} \
+    load {0.5 1 2 3 4 6 8 12 16 20 24 32}]
 } else {
-  set index [dict create input {5 10 20 40 80 160 240 320} clock {8 16 24 36 48} load {1 2 5 10 20}]
+  set index [dict create input {5 10 20 30 40 60 80 120 160 200 240 280 320} clock {8 12 16 20 24 30 36 42 48} \
+    load {1 1.5 2 3 5 7.5 10 15 20}]
 }
 set input_index [dict get $index input]
 set clock_index [dict get $index clock]

@@ -295,6 +295,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Timing models
+   * - 21b
+     - release 1.2 trial: run 21's characterization with denser table indices, slice at SS and TT and top at SS,
+       function mode
+     - views and boundary checks only
+     - release 1.1's
+     - not read
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -11,7 +11,7 @@ Cause
 `write_timing_model` gave every check arc one value, taken at an ideal input transition, and no input a
 `max_transition`. `make check-model-boundary` on run 15 found the slice's view optimistic against flat timing by
 up to 70.3 ps of setup at SS, at slice inputs that the top drives slowly, and by 7.1 ps of hold at FF. The top's
-view has the same form. Three more faults came out while the new views were checked against flat timing:
+view has the same form. Four more faults came out while the new views were checked against flat timing:
 
 - The views carried the level's 5% derates inside their delay arcs, and the level above derates every cell, a
   block's view too, by its own 5%. Late arrivals were counted twice and early arrivals taken from the late value.
@@ -21,6 +21,10 @@ view has the same form. Three more faults came out while the new views were chec
 - The slice's clock pin feeds a long net (6.5 fF of wire before the first buffer). Given as its total of 8.9 fF, it
   made the top's tap buffers 2.1 to 2.5 ps slower than flat timing does, and every slice input 2.0 to 2.5 ps
   optimistic at SS.
+- `write_timing_model` gives an output pin the capacitance of its net inside the block (7.6 fF at `scan_out[0]` and
+  `scan_out[1]`), which the level above adds to the load of an arc whose tables already hold that net. The first
+  characterized views kept it, and those two outputs read 25 to 31 ps pessimistic in setup at SS and 12.6 ps
+  optimistic in hold at FF. The views now give outputs no capacitance of their own.
 
 Characterization
 ----------------
@@ -55,13 +59,21 @@ Table indices
 The slice's input transitions reach the kit's 320 ps limit, which the top's ECO holds every slice pin to. In flat
 timing of release 1.1 the top delivers 20.3 to 284.7 ps at SS to the timed slice inputs of all eight instances
 (median 107.2 ps, the largest at `u_slice_7/cfg_hstep[3]`) and 9.4 to 253.8 ps at FF, so the index runs from 5 to
-320 ps, doubling up to 160 ps and in steps of 80 ps above. The slice clock pin sees 27.5 to 37.0 ps at SS and 18.7 to
-21.8 ps at FF from the top's tap buffers, which the index of 16 to 40 ps covers. The slice outputs carry 0.6 to 19.9
-fF of the top's wire and pins, covered by 0.5 to 32 fF.
+320 ps. The slice clock pin sees 27.5 to 37.0 ps at SS and 18.7 to 21.8 ps at FF from the top's tap buffers, which
+the index of 16 to 40 ps covers. The slice outputs carry 0.6 to 19.9 fF of the top's wire and pins, covered by 0.5 to
+32 fF.
 
 The top's inputs take 5 ps (a fast driver) to 320 ps. Its clock pins see 9.8 ps (`clk_pix`) and 19.0 ps (`clk_apb`)
 at FF and 19.2 and 39.0 ps at SS from the hand-off SDC's BUFx4, so the clock index runs from 8 to 48 ps. The
 hand-off SDC loads every output with 5 fF, inside the load index of 1 to 20 fF.
+
+Run 21 used 8 input points (5, 10, 20, 40, 80, 160, 240, 320 ps), 4 clock points at the slice (16 to 40 ps in steps
+of 8) and 5 at the top (8, 16, 24, 36, 48 ps), and 7 loads at the slice (0.5 to 32 fF, doubling) and 5 at the top (1,
+2, 5, 10, 20 fF). Midway between those points the top's APB paths read up to 2.8 ps optimistic (section Top view
+against flat timing), so the script now carries 13 input points (5, 10, 20, 30, 40, 60, 80, 120, 160, 200, 240, 280,
+320 ps), 7 clock points at the slice (16 to 40 ps in steps of 4) and 9 at the top (8, 12, 16, 20, 24, 30, 36, 42,
+48 ps), and 12 loads at the slice (0.5, 1, 2, 3, 4, 6, 8, 12, 16, 20, 24, 32 fF) and 9 at the top (1, 1.5, 2, 3, 5,
+7.5, 10, 15, 20 fF). Trial 21b ran them (section Denser indices).
 
 Each input's `max_transition` and each output's `max_capacitance` is the largest index, so the level above is held
 to where the tables were measured.
@@ -259,18 +271,50 @@ On run 21's views, each mode against its own view:
     top_model_boundary: compare func fast FAIL, 69 of 24932 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[12] setup fall condition 19
     top_model_boundary: compare shift slow FAIL, 198 of 24748 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[20] hold rise condition 1
 
-Two causes remain, both listed (signoff/pending, `top_model_boundary`):
+Two causes showed, both listed (signoff/pending, `top_model_boundary`):
 
 - `scan_out[12]`, `scan_out[13]` and `scan_out[20]` carry the chains whose last slice register drives a long wire
   inside its slice (the pin that misses in the slice's check), so the top's view takes the slice view's error and
   adds the same effect at its own pins; they are over the bound at every condition.
 - The APB ports miss only at condition 19 (input 120 ps, clock 20 ps, load 7.5 fF), a midpoint in all three
   indices, by up to 2.8 ps. The APB paths are several gates deep, and their timing is not linear between index
-  points 40 ps of input transition and 8 ps of clock transition apart.
+  points 40 ps of input transition and 8 ps of clock transition apart. The denser indices of trial 21b bring them
+  within 0.4 ps at SS (section Denser indices).
 
 The comparison reads each mode's own view. The view for both modes carries the function-mode arcs of the scan chains
 that shift mode leaves untimed (`scan_in[34]`, `scan_in[35]`, `scan_out[32]`), which the check counts as timed on
 one side only.
+
+Denser indices (trial 21b)
+--------------------------
+
+Trial 21b characterized the slice at SS and TT and the top at SS, function mode, with the denser indices that the
+script now carries, and ran both boundary checks there (the top's at its 41 conditions of the new indices):
+
+.. list-table:: Worst optimism, run 21 against trial 21b, function mode (ps)
+   :header-rows: 1
+
+   * - check
+     - run 21
+     - trial 21b
+   * - slice view, setup at SS
+     - +0.8
+     - +0.7
+   * - slice view, setup at TT
+     - +2.1 (`u_slice_3/scan_out[0]`)
+     - +2.2 (`u_slice_3/scan_out[0]`)
+   * - top view at SS, APB ports
+     - +2.8 (setup), +2.1 (hold)
+     - +0.4 (setup), +0.2 (hold)
+   * - top view at SS, scan outputs
+     - +3.5 (`scan_out[20]`, hold)
+     - +3.5 (`scan_out[20]`, hold)
+   * - top view at SS, every other port
+     - +0.6
+     - +0.6
+
+The APB misses were the tables' interpolation and are gone; the scan outputs are not, so they are not an
+interpolation error. The other modes and corners were not run with the denser indices.
 
 What was not run or checked
 ---------------------------

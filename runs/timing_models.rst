@@ -324,6 +324,9 @@ What was not run or checked
 - `make signoff` with the new streams was run only with stand-in commands, which checked its order and its failure
   handling; its time is not measured.
 - The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2, and it was not run again.
+- The flat sessions read the top's SPEF first and each slice's after it, as flat timing does. The nets at the slice
+  pins are in both files, and reading the top's SPEF again after the slices' moved 258 port slacks by up to 140 ps
+  in a probe, so the flat reference rests on that order, which was not looked into further.
 - The views are read by OpenSTA only. The early delay arc's `when` condition on the clock pin keeps it beside the
   late arc in OpenSTA; other timers were not tried.
 - The shift-mode views come from OpenSTA, which passes no clock edge through a clock gate whose test enable is held,

@@ -307,6 +307,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - not run
      - Timing models
+   * - 21c
+     - release 1.2 trial: every view of both levels with the denser indices, both boundary checks at every mode and
+       corner
+     - views and boundary checks only
+     - release 1.1's
+     - not read
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

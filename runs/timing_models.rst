@@ -73,7 +73,7 @@ of 8) and 5 at the top (8, 16, 24, 36, 48 ps), and 7 loads at the slice (0.5 to 
 against flat timing), so the script now carries 13 input points (5, 10, 20, 30, 40, 60, 80, 120, 160, 200, 240, 280,
 320 ps), 7 clock points at the slice (16 to 40 ps in steps of 4) and 9 at the top (8, 12, 16, 20, 24, 30, 36, 42,
 48 ps), and 12 loads at the slice (0.5, 1, 2, 3, 4, 6, 8, 12, 16, 20, 24, 32 fF) and 9 at the top (1, 1.5, 2, 3, 5,
-7.5, 10, 15, 20 fF). Trial 21b ran them (section Denser indices).
+7.5, 10, 15, 20 fF). Trials 21b and 21c ran them (section Denser indices).
 
 Each input's `max_transition` and each output's `max_capacitance` is the largest index, so the level above is held
 to where the tables were measured.
@@ -278,43 +278,50 @@ Two causes showed, both listed (signoff/pending, `top_model_boundary`):
   adds the same effect at its own pins; they are over the bound at every condition.
 - The APB ports miss only at condition 19 (input 120 ps, clock 20 ps, load 7.5 fF), a midpoint in all three
   indices, by up to 2.8 ps. The APB paths are several gates deep, and their timing is not linear between index
-  points 40 ps of input transition and 8 ps of clock transition apart. The denser indices of trial 21b bring them
-  within 0.4 ps at SS (section Denser indices).
+  points 40 ps of input transition and 8 ps of clock transition apart. The denser indices bring them within 1.0 ps
+  at every mode and corner (section Denser indices, trial 21c).
 
 The comparison reads each mode's own view. The view for both modes carries the function-mode arcs of the scan chains
 that shift mode leaves untimed (`scan_in[34]`, `scan_in[35]`, `scan_out[32]`), which the check counts as timed on
 one side only.
 
-Denser indices (trial 21b)
---------------------------
+Denser indices (trials 21b and 21c)
+-----------------------------------
 
 Trial 21b characterized the slice at SS and TT and the top at SS, function mode, with the denser indices that the
-script now carries, and ran both boundary checks there (the top's at its 41 conditions of the new indices):
+script now carries, and trial 21c then built every view of both levels with them (`make r12-views`) and ran both
+boundary checks at every mode and corner, the top's at the 41 conditions of the new indices:
 
-.. list-table:: Worst optimism, run 21 against trial 21b, function mode (ps)
+.. list-table:: Worst optimism, run 21 against trial 21c, over both modes (ps)
    :header-rows: 1
 
    * - check
      - run 21
-     - trial 21b
-   * - slice view, setup at SS
-     - +0.8
-     - +0.7
-   * - slice view, setup at TT
-     - +2.1 (`u_slice_3/scan_out[0]`)
-     - +2.2 (`u_slice_3/scan_out[0]`)
-   * - top view at SS, APB ports
-     - +2.8 (setup), +2.1 (hold)
-     - +0.4 (setup), +0.2 (hold)
-   * - top view at SS, scan outputs
-     - +3.5 (`scan_out[20]`, hold)
-     - +3.5 (`scan_out[20]`, hold)
-   * - top view at SS, every other port
-     - +0.6
-     - +0.6
+     - trial 21c
+   * - slice view, every pin but `u_slice_3/scan_out[0]`
+     - +0.9
+     - +1.0
+   * - slice view, `u_slice_3/scan_out[0]`, setup at TT
+     - +2.1
+     - +2.2
+   * - top view, APB ports
+     - +2.8 (setup at SS), +2.1 (hold at SS)
+     - within +1.0
+   * - top view, `scan_out[12]`, `scan_out[13]`, `scan_out[20]`
+     - +3.5
+     - +3.5 at SS, +2.3 at TT, +3.3 at FF
+   * - top view, every other port group
+     - +1.0
+     - +1.0
 
-The APB misses were the tables' interpolation and are gone; the scan outputs are not, so they are not an
-interpolation error. The other modes and corners were not run with the denser indices.
+::
+
+    SUMMARY   func   typical optimism +2.2 ps (setup at u_slice_3/scan_out[0]), pessimism -0.7 ps (hold at u_slice_0/out_data[9]), 1 pins over the 2.0 ps bound: FAIL
+    top_model_boundary: compare func slow FAIL, 123 of 44444 slacks optimistic by more than 2.0 ps, worst +3.5 ps at scan_out[20] hold rise condition 27
+
+The APB misses were the tables' interpolation and are gone at every mode and corner. The scan outputs are not, so
+they are not an interpolation error, and they are now the only pins over the bound in either check. The views of
+trial 21c are the script's as committed; release 1.2's sign-off was not run on them.
 
 What was not run or checked
 ---------------------------

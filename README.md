@@ -192,7 +192,7 @@ Run 21, the rows that change (development, on run 19's build; release 1.2 is not
 | top sign-off, release 1.2 configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `[frozen]` 5 of 5; no cell added or removed | run 21 |
 | pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | run 21 |
 | slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +0.9 ps at every pin, mode and corner but `u_slice_3/scan_out[0]`, +2.1 ps in setup at TT (release 1.0's views: +70.3 ps) | run 21 |
-| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at every port but `scan_out[12]`, `scan_out[13]`, `scan_out[20]` (+3.5 ps) and, midway between run 21's index points, the APB ports (+2.8 ps; +0.4 ps at SS with the denser indices of trial 21b) (release 1.1's views: +1,321.6 ps) | run 21, trial 21b |
+| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at every port group but `scan_out[12]`, `scan_out[13]`, `scan_out[20]` (+3.5 ps); run 21's coarser indices left the APB ports +2.8 ps midway, which the script's denser indices cure (trial 21c, every mode and corner) (release 1.1's views: +1,321.6 ps) | run 21, trial 21c |
 
 The record is in runs/ (Timing models).
 

@@ -29,8 +29,8 @@ ci-early: ci-flow top-synth
 
 # Every level of the three releases and every check runs, in three streams side by side (scripts/signoff.sh),
 # and the target fails at the end if any step failed. Release 1.1's ECO starts from release 1.0's routed top, and
-# release 1.2 characterizes the released slice and release 1.1's top. The steps' logs and times are in
-# $(BUILD_DIR)/signoff_run.
+# release 1.2 characterizes the released slice behind the nets of release 1.1's top, and that top through the
+# slice's views. The steps' logs and times are in $(BUILD_DIR)/signoff_run.
 signoff:
 	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD_DIR=$(BUILD_DIR) ECO=$(ECO) ECO_RTL=$(ECO_SOURCE)/rtl scripts/signoff.sh
 

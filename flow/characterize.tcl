@@ -319,9 +319,224 @@ dict for {key values} $tree_values {
 # pins have smaller capacitances in early analysis than in late, so even at nominal an output's early arrival
 # lies below its late one, and the view carries a late and an early table.
 unset_timing_derate
+
+# THE LEVEL ABOVE'S NETS
+# A Liberty pin splits a net in two, and the delay calculator then times each part on its own: the block's driver
+# into a lumped load, and the pin into the level above's wire. Where the block's own net to the pin is resistive,
+# that errs both ways. A lumped load is not shielded by the wire above, so the block's driver is slower into it
+# than into the real net, which makes the late arc safe and the early arc late. And a transition that the wire
+# above degrades from the pin comes out faster than one degraded over the whole net, since Elmore delays add and
+# the degradation grows with their square. With VIEW_CONTEXT, the file that flow/slice_context.tcl writes from the
+# level above's netlist and parasitics, the late transition at each output is raised by that square's cross term
+# at the largest Elmore delay that the level above hangs on the pin, and the early tables are taken with the
+# load hung behind the level above's most resistive wire at that pin, scaled with the load. The delay calculator
+# above reads that table at the effective load of its own wire, below the wire's total, which errs early again:
+# the early arc is then safe, by up to the table's slope times the shielded part of the load.
+set context [dict create]
+if {[info exists ::env(VIEW_CONTEXT)]} {
+  set handle [open $::env(VIEW_CONTEXT)]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 7} {
+      utl::error FLW 60 "$::env(VIEW_CONTEXT): cannot parse '$line'"
+    }
+    lassign $line port instance near resistance far total elmore
+    foreach value [lrange $line 2 end] {
+      if {![string is double -strict $value] || $value < 0} {
+        utl::error FLW 60 "$::env(VIEW_CONTEXT): cannot parse '$line'"
+      }
+    }
+    if {$total <= 0} {
+      utl::error FLW 60 "$::env(VIEW_CONTEXT): $port of $instance has no load"
+    }
+    if {![dict exists $context $port] || $elmore > [dict get $context $port elmore]} {
+      dict set context $port elmore $elmore
+    }
+    if {![dict exists $context $port resistance] || $resistance > [dict get $context $port resistance]} {
+      dict set context $port resistance $resistance
+      dict set context $port shape [list [expr {$near / $total}] [expr {$resistance / $total}] [expr {$far / $total}] \
+        $instance]
+    }
+  }
+  close $handle
+  foreach port $data_outputs {
+    set name [get_full_name $port]
+    if {$name in $timed_ports && ![dict exists $context $name]} {
+      utl::error FLW 61 "$::env(VIEW_CONTEXT) gives no net of the level above at $name"
+    }
+  }
+  utl::report "Characterize $level $mode $corner: the level above's nets at [dict size $context] outputs from $::env(VIEW_CONTEXT)"
+}
+
+# The block's own networks of the output nets, from its SPEF, with names in full and coupling to other nets
+# grounded, as the delay calculator takes it.
+proc output_networks {spef ports} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  set names [dict create]
+  set units [dict create]
+  set networks [dict create]
+  set section header
+  set block {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {$section eq "header"} {
+      if {[regexp {^\*(C|R)_UNIT\s+(\S+)\s+(\S+)} $line -> kind value unit]} {
+        dict set units $kind [list $value $unit]
+      } elseif {$line eq "*NAME_MAP"} {
+        set section map
+      } elseif {[string match "*D_NET *" $line]} {
+        set section nets
+      }
+      if {$section ne "nets"} continue
+    }
+    if {$section eq "map"} {
+      if {[regexp {^\*([0-9]+)\s+(\S+)$} $line -> index name]} {
+        dict set names $index $name
+        continue
+      }
+      set section nets
+    }
+    if {[string match "*D_NET *" $line]} {
+      set block [list $line]
+    } elseif {$line eq "*END"} {
+      if {[llength $block] > 0} {
+        set port ""
+        foreach entry $block {
+          if {[regexp {^\*P\s+(\S+)\s+O} $entry -> candidate] && $candidate in $ports} {
+            set port $candidate
+          }
+        }
+        if {$port ne ""} {
+          dict set networks $port $block
+        }
+      }
+      set block {}
+    } elseif {[llength $block] > 0} {
+      lappend block $line
+    }
+  }
+  foreach kind {C R} {
+    if {![dict exists $units $kind]} {
+      utl::error FLW 62 "$spef gives no *${kind}_UNIT"
+    }
+  }
+  set scale [dict create C [expr {[lindex [dict get $units C] 0] * [dict get {PF 1e3 FF 1.0} [lindex [dict get $units C] 1]]}] \
+    R [expr {[lindex [dict get $units R] 0] * [dict get {OHM 1.0 KOHM 1e3} [lindex [dict get $units R] 1]]}]]
+  set result [dict create]
+  dict for {port block} $networks {
+    set resolve [list apply {{names token} {
+      if {[regexp {^\*([0-9]+)(:.*)?$} $token -> index rest]} {
+        if {![dict exists $names $index]} {
+          utl::error FLW 63 "no name for *$index"
+        }
+        return "[dict get $names $index]$rest"
+      }
+      return $token
+    }} $names]
+    set net [{*}$resolve [lindex [regexp -all -inline {\S+} [lindex $block 0]] 1]]
+    set members [list $port]
+    set driver ""
+    set caps {}
+    set resistors {}
+    set section ""
+    foreach line [lrange $block 1 end] {
+      if {$line in {*CONN *CAP *RES}} {
+        set section $line
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      switch $section {
+        *CONN {
+          if {[lindex $fields 0] eq "*I"} {
+            set pin [{*}$resolve [lindex $fields 1]]
+            lappend members $pin
+            if {[lindex $fields 2] eq "O"} {
+              set driver $pin
+            }
+          }
+        }
+        *CAP {
+          set value [expr {[lindex $fields end] * [dict get $scale C]}]
+          set node [{*}$resolve [lindex $fields 1]]
+          if {[llength $fields] == 4} {
+            set other [{*}$resolve [lindex $fields 2]]
+            if {!($node in $members || [string first "$net:" $node] == 0)} {
+              set node $other
+            }
+          }
+          lappend caps [list $node $value]
+        }
+        *RES {
+          lappend resistors [list [{*}$resolve [lindex $fields 1]] [{*}$resolve [lindex $fields 2]] \
+            [expr {[lindex $fields 3] * [dict get $scale R]}]]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 63 "the net of $port has no driver in $spef"
+    }
+    dict set result $port [dict create net $net members $members driver $driver caps $caps resistors $resistors]
+  }
+  return $result
+}
+
+# A SPEF of the output nets, each with the level above's wire hung at its pin: a pi of near capacitance,
+# resistance and far capacitance, in fF and ohm.
+proc context_spef {networks wires name} {
+  global design
+  set handle [open $name w]
+  puts $handle "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$design\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\""
+  puts $handle "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $handle "*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  dict for {port wire} $wires {
+    lassign $wire near resistance far
+    set network [dict get $networks $port]
+    set net [dict get $network net]
+    set total [expr {$near + $far}]
+    foreach entry [dict get $network caps] {
+      set total [expr {$total + [lindex $entry 1]}]
+    }
+    puts $handle "*D_NET $net $total\n*CONN\n*P $port O"
+    foreach pin [lrange [dict get $network members] 1 end] {
+      puts $handle "*I $pin [expr {$pin eq [dict get $network driver] ? "O" : "I"}]"
+    }
+    puts $handle "*CAP"
+    set index 0
+    foreach entry [dict get $network caps] {
+      puts $handle "[incr index] [lindex $entry 0] [lindex $entry 1]"
+    }
+    puts $handle "[incr index] $port $near\n[incr index] $net:99999 $far\n*RES"
+    set index 0
+    foreach entry [dict get $network resistors] {
+      puts $handle "[incr index] [join $entry]"
+    }
+    puts $handle "[incr index] $port $net:99999 $resistance\n*END\n"
+  }
+  close $handle
+}
+
+set networks [dict create]
+set drivers [dict create]
+if {[dict size $context] > 0} {
+  set networks [output_networks $spef [dict keys $context]]
+  dict for {port network} $networks {
+    dict set drivers $port [sta::find_pin [string map {: /} [dict get $network driver]]]
+  }
+  foreach port [dict keys $context] {
+    if {![dict exists $drivers $port]} {
+      utl::error FLW 63 "$spef holds no net of $port"
+    }
+  }
+}
+
 set delay_rows [dict create]
 set largest_gap 0.0
 set gap_port none
+set largest_raise 0.0
+set raise_port none
 foreach load $load_index {
   set_condition "" [lindex $clock_index 0] $load
   foreach clock_slew $clock_index {
@@ -340,8 +555,27 @@ foreach load $load_index {
           set largest_gap [expr {$late - $early}]
           set gap_port $name
         }
+        set transition [get_property $port slew_max_$edge]
+        if {[dict exists $context $name]} {
+          # The cross term 2 k^2 t_in t_above, with k^2 t_in^2 the degradation over the block's own net
+          set driver [dict get $drivers $name]
+          set inner [sta::find_elmore $driver [sta::find_pin $name] $edge max]
+          if {$inner eq ""} {
+            utl::error FLW 64 "no Elmore delay from [get_full_name $driver] to $name"
+          }
+          set inner [sta::time_sta_ui $inner]
+          set driven [get_property $driver slew_max_$edge]
+          set degradation [expr {max(0.0, $transition * $transition - $driven * $driven)}]
+          set raised [expr {sqrt($transition * $transition + \
+            2.0 * $degradation * [dict get $context $name elmore] / max($inner, 1.0))}]
+          if {$raised - $transition > $largest_raise} {
+            set largest_raise [expr {$raised - $transition}]
+            set raise_port $name
+          }
+          set transition $raised
+        }
         dict lappend delay_rows [list $name delay $edge] $late
-        dict lappend delay_rows [list $name transition $edge] [get_property $port slew_max_$edge]
+        dict lappend delay_rows [list $name transition $edge] $transition
         dict lappend delay_rows [list $name early_delay $edge] $early
         dict lappend delay_rows [list $name early_transition $edge] [get_property $port slew_min_$edge]
       }
@@ -350,6 +584,65 @@ foreach load $load_index {
 }
 utl::report [format "Characterize %s %s %s: early and late clock-to-output differ by up to %.2f ps, at %s" $level $mode \
   $corner $largest_gap $gap_port]
+
+# The early tables behind the level above's wire, its capacitance at each load index and its resistance in
+# proportion, as a longer or shorter wire of the same kind.
+if {[dict size $context] > 0} {
+  utl::report [format "Characterize %s %s %s: late transitions raised by up to %.2f ps, at %s" $level $mode $corner \
+    $largest_raise $raise_port]
+  set context_name $view_dir/${design}_${mode}_${corner}_context.spef
+  set early_rows [dict create]
+  foreach load $load_index {
+    set wires [dict create]
+    dict for {name data} $context {
+      lassign [dict get $data shape] near resistance far
+      dict set wires $name [list [expr {$near * $load}] [expr {$resistance * $load}] [expr {$far * $load}]]
+    }
+    context_spef $networks $wires $context_name
+    set_load 0 $data_outputs
+    read_spef $spef
+    read_spef $context_name
+    # Each net must now carry the wire, or the file was not read as meant.
+    dict for {name wire} $wires {
+      set net [[[sta::find_pin $name] term] net]
+      set wire_load [expr {[lindex $wire 0] + [lindex $wire 2]}]
+      set carried [expr {[sta::capacitance_sta_ui [$net capacitance $scene max]] - \
+        [sta::capacitance_sta_ui [$net pin_capacitance $scene max]]}]
+      set own 0.0
+      foreach entry [dict get $networks $name caps] {
+        set own [expr {$own + [lindex $entry 1]}]
+      }
+      if {abs($carried - $own - $wire_load) > 0.01 + 0.001 * $wire_load} {
+        utl::error FLW 65 [format "%s carries %.3f fF of wire after %s was read, not its own %.3f and the level\
+          above's %.3f" $name $carried $context_name $own $wire_load]
+      }
+    }
+    foreach clock_slew $clock_index {
+      set_condition "" $clock_slew ""
+      foreach name [dict keys $context] {
+        if {$name ni $timed_ports} continue
+        set port [get_ports $name]
+        foreach edge {rise fall} {
+          set early [get_property $port slack_min_$edge]
+          if {$early eq "INF"} continue
+          dict lappend early_rows [list $name early_delay $edge] [expr {$early - [dict get $port_delays $name min $edge]}]
+          dict lappend early_rows [list $name early_transition $edge] [get_property $port slew_min_$edge]
+        }
+      }
+    }
+  }
+  dict for {key values} $early_rows {
+    dict set delay_rows $key $values
+  }
+  dict for {name data} $context {
+    lassign [dict get $data shape] near resistance far instance
+    utl::report [format "Characterize %s %s %s: %s early behind the wire of %s, %.0f ohm a fF, %.0f%% near;\
+      Elmore delay up to %.1f ps above" $level $mode $corner $name $instance $resistance [expr {100 * $near}] \
+      [dict get $data elmore]]
+  }
+  set_load 0 $data_outputs
+  read_spef $spef
+}
 
 # Stored by clock transition, then load.
 set expected [expr {[llength $load_index] * [llength $clock_index]}]

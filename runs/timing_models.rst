@@ -323,6 +323,135 @@ The APB misses were the tables' interpolation and are gone at every mode and cor
 they are not an interpolation error, and they are now the only pins over the bound in either check. The views of
 trial 21c are the script's as committed; release 1.2's sign-off was not run on them.
 
+Outputs behind the top's nets (trial 22a)
+-----------------------------------------
+
+A probe on trial 21c's views took `u_slice_3/scan_out[0]` apart on its way to `scan_out[12]`, in function mode:
+
+.. list-table:: Arrival and transition on the path from `u_slice_3/scan_out[0]` (ps)
+   :header-rows: 1
+
+   * - point
+     - flat, TT
+     - view, TT
+     - flat, SS
+     - view, SS
+   * - the slice's BUFx2 (`output247/Y`), flat; the slice pin, view
+     - 539.1, 89.9 (24.8 fF)
+     - 563.5, 109.9 (17.2 fF)
+     - 740.5, 167.3 (24.7 fF)
+     - 767.9, 177.7 (17.1 fF)
+   * - the top's first buffer input (`place3732/A`)
+     - 587.4, 158.0
+     - 588.8, 130.1
+     - 788.8, 212.4
+     - 794.0, 190.8
+   * - slack at `scan_out[12]`
+     - 372.1
+     - 374.3
+     - 287.5
+     - 283.8
+
+The view reaches the top's buffer later than flat timing (1.5 ps at TT, 5.2 ps at SS) but with a faster transition
+(by 28 and 22 ps), which makes the buffer 3.7 and 1.5 ps faster. Both come from the pin splitting one resistive net
+in two, which the delay calculator then times apart:
+
+- The view's tables hang the load lumped at the pin, and the BUFx2 is slower into that than into the real net, where
+  the top's wire (reduced by OpenSTA to 3.9 fF, 1.6 kOhm and 13.3 fF) shields most of it. That makes the late arc
+  safe and the early arc late: in hold, the top's view inherited it as the 3.5 ps of optimism at `scan_out[12]`,
+  `scan_out[13]` and `scan_out[20]`.
+- The calculator degrades a transition over a wire by about the root of the sum of squares of the transition and
+  k times the Elmore delay, with k near 2.7 in both probes. Elmore delays add across the pin and their squares do
+  not, so the transition that the top's wire degrades from the pin comes out faster than the one degraded over the
+  whole net, by the cross term 2 k^2 t_in t_above of the slice's part and the top's part.
+
+So the slice's view is now characterized in its context (`flow/slice_context.tcl`, make target
+`build/release_1_2/slice/context.txt`): one session reads release 1.1's top netlist and SPEF through release 1.0's
+slice view and writes, at every slice output of every instance, the pi model that OpenSTA reduces the top's net to
+(less the view's own pin capacitance) and the largest Elmore delay from the pin to the net's loads. Characterization
+at the slice then
+
+- raises each output's late transition by the cross term, with the slice's own part k^2 t_in^2 read in the session
+  as the pin's transition squared less its driver's, t_in as the Elmore delay from the driver to the pin, and
+  t_above the largest over the eight instances (25.5 ps at `scan_out[0]`, `u_slice_3`);
+- takes the early tables with the load hung behind the top's most resistive wire at that output, as a pi of the
+  same near share and the same resistance per fF, scaled with each load index. The top's calculator reads that table
+  at its own effective load, below the total, so the early arc errs early, which is safe in hold.
+
+The late delay stays lumped, which is safe. After each SPEF the session checks that every output net carries the
+wire; a first try named the far node in a form that OpenSTA drops with only a warning. Trial 22a built every view of
+both levels so (`make r12-views` on run 19's build) and ran both checks at every mode and corner against the flat
+sessions of trial 21c, which the views do not enter:
+
+.. list-table:: Slice view, optimism / pessimism at the slice outputs over all eight slices, function mode (ps)
+   :header-rows: 1
+
+   * - outputs
+     - setup SS
+     - setup TT
+     - hold TT
+     - hold FF
+   * - `out_*`, trial 21c
+     - +0.1 / -0.7
+     - +0.7 / +0.1
+     - +0.1 / -0.7
+     - -0.3 / -1.1
+   * - `out_*`, trial 22a
+     - +0.1 / -1.5
+     - +0.7 / -0.6
+     - -0.2 / -9.0
+     - -0.5 / -7.6
+   * - `scan_out`, trial 21c
+     - +0.2 / -3.7
+     - +2.2 / -0.1
+     - +1.4 / -0.5
+     - +0.2 / -0.7
+   * - `scan_out`, trial 22a
+     - -0.0 / -5.9
+     - +0.4 / -4.3
+     - -0.1 / -3.9
+     - -0.3 / -4.0
+
+.. list-table:: Top view, optimism / pessimism at `scan_out` over the 41 conditions, function mode (ps)
+   :header-rows: 1
+
+   * - trial
+     - setup SS
+     - hold SS
+     - setup TT
+     - hold TT
+     - setup FF
+     - hold FF
+   * - 21c
+     - +0.3 / -3.7
+     - +3.5 / -1.1
+     - +2.3 / -1.5
+     - +1.5 / -2.0
+     - +3.3 / -0.1
+     - +0.2 / -2.8
+   * - 22a
+     - +0.2 / -5.9
+     - +0.6 / -5.8
+     - +0.5 / -4.3
+     - +0.1 / -5.9
+     - +0.8 / -3.9
+     - +0.1 / -5.7
+
+Inputs and every other port group of the top read as in trial 21c, and shift mode as function mode within 0.1 ps.
+Both checks pass at every mode and corner::
+
+    SUMMARY   func   typical optimism +0.7 ps (setup at u_slice_3/out_data[4]), pessimism -9.0 ps (hold at u_slice_0/out_data[9]), 0 pins over the 2.0 ps bound: PASS
+    SUMMARY   func   fast    optimism +1.0 ps (hold at u_slice_5/fill_data[23]), pessimism -7.6 ps (hold at u_slice_0/out_data[9]), 0 pins over the 2.0 ps bound: PASS
+    top_model_boundary: compare func slow PASS, 0 of 44444 slacks optimistic by more than 2.0 ps, worst +0.6 ps at scan_out[24] hold rise condition 27
+    top_model_boundary: compare func fast PASS, 0 of 44444 slacks optimistic by more than 2.0 ps, worst +1.0 ps at scan_in[12] hold fall condition 38
+
+The price is pessimism where an instance's net is milder than the one the output's tables are taken behind: 9.0 ps
+of hold at TT at `u_slice_0/out_data[9]` (the early tables of `out_data[9]` are taken behind that instance's own
+wire of 3.1 kOhm, the most resistive at any slice output, and the top reads them at 42 to 52% of its load) and 4.3 ps of
+setup at `u_slice_1/scan_out[0]` (raised for `u_slice_3`'s 25.5 ps of Elmore delay, against 0.2 ps of its own).
+The slice's view is therefore one for release 1.1's top: in a top with more resistive wires at the slice outputs
+its late transitions would not be raised enough.
+
 What was not run or checked
 ---------------------------
 

@@ -55,7 +55,9 @@ finish() {
 }
 
 # LAYOUTS
-# The layouts run on eight threads, and what can start beside them on at most seven.
+# The layouts run on eight threads, and what can start beside them on at most seven. Release 1.2's views come
+# last: the slice's are taken behind the nets of release 1.1's top, and the top's through the slice's. They run
+# three sessions at a time on five threads each, once the other two streams have ended.
 layout_stream() {
   step slice_layout $MAKE THREADS=8 slice-gds slice-views
   finish $? slice || return 1
@@ -65,14 +67,18 @@ layout_stream() {
   finish $? eco || return 1
   step release_1_2_top $MAKE r12-top
   finish $? r12_top || return 1
+  wait_for slice_stream_end
+  wait_for check_stream_end
+  step release_1_2_slice_views $MAKE -j 3 THREADS=5 r12-slice-views
+  finish $? slice_views || return 1
+  step release_1_2_top_views $MAKE -j 3 THREADS=5 r12-top-views
+  finish $? top_views || return 1
 }
 
 slice_stream() {
   wait_for slice || return 1
   step slice_signoff $SIGNOFF run signoff/guillemot_slice.toml -j 4
   mark slice_signoff done
-  step release_1_2_slice_views $MAKE THREADS=4 r12-slice-views
-  finish $? slice_views || return 1
   wait_for top || return 1
   step release_1_0_checks $MAKE -k checks CHECK_THREADS=4
 }
@@ -85,21 +91,24 @@ check_stream() {
   step release_1_0_eco_wires $MAKE check-eco-wires CHECK_THREADS=3
 }
 
-# A stream that stops marks as failed whatever it has not yet built.
+# A stream that stops marks as failed whatever it has not yet built, and every stream marks its end.
 run_stream() {
   local stream=$1
   shift
+  local status=0
   if ! ${stream}_stream > "$LOG_DIR/${stream}_stream.txt" 2>&1; then
     for name in "$@"; do
       [ -e "$LOG_DIR/$name.done" ] || mark $name failed
     done
-    return 1
+    status=1
   fi
+  mark ${stream}_stream_end done
+  return $status
 }
 
-run_stream layout slice top eco r12_top &
+run_stream layout slice top eco r12_top slice_views top_views &
 layout_pid=$!
-run_stream slice slice_signoff slice_views &
+run_stream slice slice_signoff &
 slice_pid=$!
 run_stream check &
 check_pid=$!
@@ -109,38 +118,48 @@ wait $slice_pid || status=1
 wait $check_pid || status=1
 
 # AFTER THE LAYOUTS
-# Release 1.1's sign-off and checks and release 1.2's views, sign-off and boundary checks, each on five threads,
-# three at a time, the longest first. The flat sessions of the boundary checks are steps of their own. The top's
-# flat sessions take their conditions from the top's views, so they wait for those; an entry names what it waits
-# for before a colon.
+# Release 1.1's sign-off and checks and release 1.2's sign-off and boundary checks, each on five threads, three
+# at a time, the longest first. The flat sessions of the boundary checks are steps of their own; the top's take
+# their conditions from the top's views. An entry names before a colon a mark that it waits for, or none.
+# A step that cannot run for want of what it reads is listed as failed.
+not_run() {
+  local reason=$1
+  shift
+  for name in "$@"; do
+    echo "$name 1 0 not run, since $reason" >> "$LOG_DIR/steps.txt"
+  done
+}
+
 release_steps=()
-if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/slice_views.done" ]; then
-  release_steps+=("-:release_1_2_top_views $MAKE THREADS=5 r12-top-views")
+if [ ! -e "$LOG_DIR/eco.done" ]; then
+  not_run "release 1.1's layout failed" release_1_1_checks release_1_1_signoff \
+    $(for session in $SESSIONS; do echo release_1_2_slice_flat_$session; done)
+fi
+if [ ! -e "$LOG_DIR/r12_top.done" ] || [ ! -e "$LOG_DIR/top_views.done" ]; then
+  not_run "release 1.2's top or views failed" release_1_2_signoff \
+    $(for session in $SESSIONS; do echo release_1_2_top_flat_$session; done) \
+    release_1_2_slice_boundary release_1_2_top_boundary
+fi
+if [ -e "$LOG_DIR/eco.done" ]; then
+  release_steps+=("-:release_1_1_checks $MAKE -k checks LEVEL=top BUILD_DIR=$ECO RTL_DIR=$ECO_RTL CHECK_THREADS=5")
+  release_steps+=("-:release_1_1_signoff $SIGNOFF run signoff/guillemot_eco.toml -j 5")
+fi
+if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/top_views.done" ]; then
   release_steps+=("-:release_1_2_signoff $SIGNOFF run signoff/guillemot_release_1_2.toml -j 5")
   for session in $SESSIONS; do
-    release_steps+=("top_views:release_1_2_top_flat_$session $MAKE CHECK_THREADS=5 $TOP_MODEL_ARGS $BUILD_DIR/checks/top_model/${session}_flat.txt")
+    release_steps+=("-:release_1_2_top_flat_$session $MAKE CHECK_THREADS=5 $TOP_MODEL_ARGS $BUILD_DIR/checks/top_model/${session}_flat.txt")
   done
 fi
 if [ -e "$LOG_DIR/eco.done" ]; then
-  release_steps+=("-:release_1_1_signoff $SIGNOFF run signoff/guillemot_eco.toml -j 5")
-  if [ -e "$LOG_DIR/slice_views.done" ]; then
-    for session in $SESSIONS; do
-      release_steps+=("-:release_1_2_slice_flat_$session $MAKE CHECK_THREADS=5 $MODEL_ARGS $BUILD_DIR/checks/model/${session}_flat.txt")
-    done
-  fi
-  release_steps+=("-:release_1_1_checks $MAKE -k checks LEVEL=top BUILD_DIR=$ECO RTL_DIR=$ECO_RTL CHECK_THREADS=5")
+  for session in $SESSIONS; do
+    release_steps+=("-:release_1_2_slice_flat_$session $MAKE CHECK_THREADS=5 $MODEL_ARGS $BUILD_DIR/checks/model/${session}_flat.txt")
+  done
 fi
 
 # A step that names a mark runs once the mark is there, and is recorded as failed without running if the mark
 # failed.
 run_entry() {
-  local entry=$1
-  local name=${entry#*:}
-  name=${name%% *}
-  step ${entry#*:} > /dev/null
-  local status=$?
-  [ "$name" = release_1_2_top_views ] && finish $status top_views
-  return $status
+  step ${1#*:} > /dev/null
 }
 
 slots=3
@@ -166,7 +185,7 @@ done
 wait
 
 # The comparisons, once every view and flat session exists
-if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/slice_views.done" ]; then
+if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/top_views.done" ]; then
   step release_1_2_slice_boundary $MAKE -k check-model-boundary CHECK_THREADS=5 $MODEL_ARGS > /dev/null &
   step release_1_2_top_boundary $MAKE -k check-top-model-boundary CHECK_THREADS=5 $TOP_MODEL_ARGS > /dev/null &
   wait
@@ -174,7 +193,8 @@ fi
 
 # SUMMARY
 echo "signoff: steps (name, exit status, minutes)"
-awk '{ printf "  %-36s %3s %5s\n", $1, $2, $3 }' "$LOG_DIR/steps.txt"
+awk '{ note = ($4 == "not") ? "  " substr($0, index($0, "not run")) : ""; printf "  %-36s %3s %5s%s\n", $1, $2, $3, note }' \
+  "$LOG_DIR/steps.txt"
 if awk '$2 != 0 { failed = 1 } END { exit !failed }' "$LOG_DIR/steps.txt"; then
   status=1
 fi

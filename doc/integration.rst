@@ -117,6 +117,15 @@ combination of the table indices on the ports and reads the slack at every port.
   clock driver of the level above as the extracted net does: BUFx12f for the slice (the top's tap buffers) and BUFx4
   for the top (the hand-off SDC's driver).
 - Every input carries a `max_transition` and every output a `max_capacitance` at the largest index characterized.
+- The slice's outputs are characterized in the top's context. A Liberty pin splits each output net in two, the
+  slice's part and the top's, which a timer then times apart: the slice's driver sees the top's load lumped,
+  unshielded by the top's wire, and the top's wire degrades the transition from the pin alone, which comes out faster
+  than over the whole net. Where the slice's own net to the pin is resistive (the scan outputs, whose BUFx2 drives
+  7.6 fF of wire) that made the earlier views 2 to 3.5 ps optimistic. Release 1.2's slice view therefore raises each
+  output's late transition for the largest Elmore delay that release 1.1's top hangs on that pin, and takes the
+  early tables with the load behind the top's most resistive wire there, scaled with the load. It holds for release
+  1.1's top; in a top whose wires at the slice outputs were more resistive its late transitions would be raised too
+  little. The top's own outputs are driven by buffers beside the pins, and its view takes the hand-off's lumped loads.
 
 .. list-table:: Table indices and limits
    :header-rows: 1
@@ -632,10 +641,10 @@ positive difference means that the view is optimistic, and the check fails beyon
 
 On release 1.1's top, release 1.0's views (which release 1.1 keeps) are optimistic by up to +70.3 ps of setup at SS
 (`u_slice_7/cfg_hstep[3]`) and +7.1 ps of hold at FF (`u_slice_3/fill_column[0]`), because their arcs are single
-values at an ideal input transition. Release 1.2's views are within +0.9 ps of flat timing at every pin, mode and
-corner but one: `u_slice_3/scan_out[0]` is +2.1 ps optimistic in setup at TT, where a BUFx2 inside the slice drives
-7.6 fF of wire to the pin and the top hangs 17.2 fF more on it. The per-group figures are in the run record (Timing
-models). Across the slice boundary the flat run stays the reference.
+values at an ideal input transition. Release 1.2's views (trial 22a) are within +1.0 ps of flat timing at every pin,
+mode and corner. Their outputs are pessimistic by up to 9.0 ps of hold at TT (`u_slice_0/out_data[9]`) and 5.9 ps of
+setup at SS (`u_slice_3/scan_out[0]`), the price of taking them behind the top's nets (section Timing models). The
+per-group figures are in the run record (Timing models). Across the slice boundary the flat run stays the reference.
 
 Release 1.1
 -----------
@@ -702,8 +711,9 @@ Known weaknesses and what was not run
 - No capture patterns were run, and fault coverage is unknown. Dynamic IR drop, electromigration and crosstalk were
   not analysed.
 - The slice's timing model of releases 1.0 and 1.1 is optimistic at inputs that the top drives slowly and, by about
-  6 ps of hold, at its outputs. Release 1.2's is within 0.9 ps at every slice pin but `u_slice_3/scan_out[0]`,
-  2.1 ps optimistic in setup at TT (section Timing model at the slice boundary). The flat run is the reference.
+  6 ps of hold, at its outputs. Release 1.2's is within 1.0 ps of optimism at every slice pin (trial 22a), and
+  pessimistic at its outputs by up to 9.0 ps of hold; it is taken behind release 1.1's top's nets and holds for that
+  top (section Timing model at the slice boundary). The flat run is the reference.
 - The characterized views assume that every input of a level sees one transition, since each was characterized
   with all inputs at the same value. Where inputs with different transitions meet in one gate before the first
   register (the APB decode of the top), a timer reads the view with the transition of the pin alone.

@@ -319,6 +319,19 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - not run
      - Timing models
+   * - 22a
+     - release 1.2 trial: the slice's outputs characterized behind release 1.1's top's nets, every view of both
+       levels and both boundary checks at every mode and corner; release 1.2's sign-off on the new views stopped at
+       its own 50-minute limit during DRC, after its timing checks had passed
+     - views and boundary checks; layouts unchanged
+     - release 1.1's
+     - not read
+     - +2.1 (sign-off's report, SS)
+     - 0.0
+     - +2.8 (sign-off's report, FF)
+     - none
+     - not finished
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

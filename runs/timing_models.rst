@@ -452,17 +452,24 @@ setup at `u_slice_1/scan_out[0]` (raised for `u_slice_3`'s 25.5 ps of Elmore del
 The slice's view is therefore one for release 1.1's top: in a top with more resistive wires at the slice outputs
 its late transitions would not be raised enough.
 
+Release 1.2's sign-off on trial 22a's views (three threads) was stopped by the 50-minute limit that its session had
+been given, during DRC, after every timing check had passed; its reports give setup +2.1 ps at SS and hold +2.8 ps
+at FF in function mode, as on run 21's views. The sign-off of rehearsal 22b below ran it to the end.
+
 What was not run or checked
 ---------------------------
 
-- Release 1.2 is not recorded from a clean checkout yet; every figure here is run 21's, on release 1.1's build
-  (run 19) and the views characterized from it.
+- Release 1.2 is not recorded from a clean checkout yet; every figure here is from run 21 and trials 21b, 21c and
+  22a, on release 1.1's build (run 19) and the views characterized from it.
 - `make signoff` with the new streams was run only with stand-in commands, which checked its order and its failure
   handling; its time is not measured.
 - The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2, and it was not run again.
 - The flat sessions read the top's SPEF first and each slice's after it, as flat timing does. The nets at the slice
   pins are in both files, and reading the top's SPEF again after the slices' moved 258 port slacks by up to 140 ps
-  in a probe, so the flat reference rests on that order, which was not looked into further.
+  in a probe. A second probe (trial 22a, at `u_slice_3/scan_out[0]`) showed why: with the top's file read last, the
+  slice's BUFx2 drives 0.65 fF, the top's part alone, while in the order used it drives 24.8 fF, the slice's 7.6 fF
+  and the top's 17.2 fF as one net. The order used is the one that holds the whole net; other nets were not looked
+  at one by one.
 - The views are read by OpenSTA only. The early delay arc's `when` condition on the clock pin keeps it beside the
   late arc in OpenSTA; other timers were not tried.
 - The shift-mode views come from OpenSTA, which passes no clock edge through a clock gate whose test enable is held,

@@ -57,7 +57,8 @@ finish() {
 # LAYOUTS
 # The layouts run on eight threads, and what can start beside them on at most seven. Release 1.2's views come
 # last: the slice's are taken behind the nets of release 1.1's top, and the top's through the slice's. They run
-# three sessions at a time on five threads each, once the other two streams have ended.
+# three sessions at a time on four threads each once the slice stream has ended, beside the three threads of the
+# check stream.
 layout_stream() {
   step slice_layout $MAKE THREADS=8 slice-gds slice-views
   finish $? slice || return 1
@@ -68,10 +69,9 @@ layout_stream() {
   step release_1_2_top $MAKE r12-top
   finish $? r12_top || return 1
   wait_for slice_stream_end
-  wait_for check_stream_end
-  step release_1_2_slice_views $MAKE -j 3 THREADS=5 r12-slice-views
+  step release_1_2_slice_views $MAKE -j 3 THREADS=4 r12-slice-views
   finish $? slice_views || return 1
-  step release_1_2_top_views $MAKE -j 3 THREADS=5 r12-top-views
+  step release_1_2_top_views $MAKE -j 3 THREADS=4 r12-top-views
   finish $? top_views || return 1
 }
 

@@ -332,6 +332,19 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - not finished
      - Timing models
+   * - 22b
+     - rehearsal of `make signoff` at commit eaa1766 on run 19's slice, top and release 1.1 build: release 1.1's ECO
+       built again byte for byte, every sign-off SIGNOFF PASS, both boundary checks pass, the only failing steps the
+       listed skew inside a slice
+     - every release's sign-offs and checks, release 1.2's views
+     - run 19's (release 1.1's ECO built again)
+     - 1,900.9 (top, release 1.2 sign-off)
+     - +2.1 (sign-off)
+     - 0.0
+     - +2.8 (FF; sign-off)
+     - none
+     - 0 (sign-off)
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

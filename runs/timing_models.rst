@@ -456,13 +456,38 @@ Release 1.2's sign-off on trial 22a's views (three threads) was stopped by the 5
 been given, during DRC, after every timing check had passed; its reports give setup +2.1 ps at SS and hold +2.8 ps
 at FF in function mode, as on run 21's views. The sign-off of rehearsal 22b below ran it to the end.
 
+Rehearsal 22b of make signoff
+-----------------------------
+
+`make signoff` ran at commit eaa1766 in a fresh checkout whose build/ held a copy of run 19's slice, top and
+release 1.1 build, so that make built again only what it found out of date, and the streams and the pool ran for
+real (runs/release_1_2_rehearsal22b.txt). It ended in 2 h 39 min with exit status 2:
+
+- The slice and the top were current (the top's views were written again, 1 min). Release 1.1's ECO was built again,
+  since its stage script has changed since release 1.1 (38 min), and came out byte for byte as run 19's: the same
+  final DEF and netlist, and the same SPEF but for its date line.
+- Every sign-off gave SIGNOFF PASS: the slice (28 checks), release 1.0's top (29), release 1.1's (31) and release
+  1.2's (31, setup +2.1 ps at SS, hold +2.8 ps at FF, the figures of run 21). Lock was not applicable, since the
+  rehearsal's checkout has no lock beside it.
+- Release 1.2's views came out as trial 22a's, line for line but for their dates, and both boundary checks passed at
+  every mode and corner (worst optimism +1.0 ps at each level).
+- The only failing steps were release 1.0's and release 1.1's own checks, each in `check-flat-timing` alone, on the
+  listed skew inside a slice (32.2 to 32.3 ps at SS, 30.3 ps at FF, against the plan's 30 ps).
+
+The views waited 31 minutes for release 1.0's sign-off, which ran 51 minutes on three threads while twelve threads
+stood idle. `make signoff` now starts them once the slice stream ends, on twelve threads beside the check stream
+(commit 3bc95d5; that order was run with stand-in commands only). With it and run 19's layout time (2 h 53 min for
+both levels on eight threads, run alone), a clean-checkout `make signoff` is estimated at about 5 h: the layouts,
+then 38 minutes of ECO, about 24 minutes of views and 65 of sign-offs and flat sessions, three at a time. That is an
+estimate from two runs, not a measured clean run.
+
 What was not run or checked
 ---------------------------
 
 - Release 1.2 is not recorded from a clean checkout yet; every figure here is from run 21 and trials 21b, 21c and
   22a, on release 1.1's build (run 19) and the views characterized from it.
-- `make signoff` with the new streams was run only with stand-in commands, which checked its order and its failure
-  handling; its time is not measured.
+- `make signoff` ran in full only on prebuilt layouts (rehearsal 22b), and with the order of commit 3bc95d5 only with
+  stand-in commands; its clean-checkout time is estimated, not measured.
 - The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2, and it was not run again.
 - The flat sessions read the top's SPEF first and each slice's after it, as flat timing does. The nets at the slice
   pins are in both files, and reading the top's SPEF again after the slices' moved 258 port slacks by up to 140 ps

@@ -168,8 +168,9 @@ configuration. The ECO configuration gave SIGNOFF PASS (32 checks, its figures w
 
 Release 1.2 changes the timing views only. The layouts are release 1.1's (the slice of release 1.0, the top of
 release 1.1), `rtl/` and `tb/` stay locked, and the skew inside a slice stays listed as it is. It is not made yet:
-its views, checks and configuration are in place and were run in development run 21, and the release is to be
-recorded from one `make signoff` at its commit from a clean checkout. Releases 1.0 and 1.1 build as before.
+its views, checks and configuration are in place and were run in development (run 21, trials 21b, 21c and 22a,
+rehearsal 22b of `make signoff` on run 19's layouts), and the release is to be recorded from one `make signoff` at
+its commit from a clean checkout. Releases 1.0 and 1.1 build as before.
 
 - `flow/characterize.tcl` characterizes each level on its routed database and SPEF, one mode and corner a session,
   through the level's own constraints (the top through the slices' new views): setup and hold at every input over
@@ -187,18 +188,20 @@ recorded from one `make signoff` at its commit from a clean checkout. Releases 1
   `make check-top-model-boundary` the top's view to the top timed with both levels' netlists and SPEF, at the chip
   side's index points and between them. Both fail beyond 2 ps of optimism, at every corner and in both modes.
 - `make signoff` now runs in three streams of eight, four and three threads while the layouts build
-  (`scripts/signoff.sh`), then release 1.2's views three sessions at a time on five threads each, then the sign-offs
-  and checks of releases 1.1 and 1.2 three at a time on five threads each. A step that cannot run for want of what it
+  (`scripts/signoff.sh`), then release 1.2's views three sessions at a time on four threads each beside the end of
+  the check stream, then the sign-offs and checks of releases 1.1 and 1.2 three at a time on five threads each. A step that cannot run for want of what it
   reads is listed as failed.
 
-Runs 21 and 22a, the rows that change (development, on run 19's build; release 1.2 is not recorded yet):
+Runs 21, 22a and 22b, the rows that change (development, on run 19's build; release 1.2 is not recorded yet).
+Rehearsal 22b ran `make signoff` on run 19's layouts: every sign-off passed, both boundary checks passed, and its only
+failing item was the listed skew inside a slice:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| top sign-off, release 1.2 configuration | SIGNOFF PASS | run 21: SIGNOFF PASS, 31 checks; `[frozen]` 5 of 5; no cell added or removed. On trial 22a's views stopped by its session's time limit during DRC, every timing check passed | run 21; trial 22a, eaa1766 |
-| pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | trial 22a, eaa1766 (run 21 the same) |
-| slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every pin, mode and corner; outputs up to 9.0 ps pessimistic (run 21: +2.1 ps at `u_slice_3/scan_out[0]`; release 1.0's views: +70.3 ps) | trial 22a, eaa1766 |
-| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every port, condition, mode and corner (trial 21c: +3.5 ps at `scan_out[12]`, `scan_out[13]`, `scan_out[20]`; release 1.1's views: +1,321.6 ps) | trial 22a, eaa1766 |
+| top sign-off, release 1.2 configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `[frozen]` 5 of 5; no cell added or removed (run 21 the same) | rehearsal 22b, eaa1766 |
+| pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | rehearsal 22b, eaa1766 (run 21 the same) |
+| slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every pin, mode and corner; outputs up to 9.0 ps pessimistic (run 21: +2.1 ps at `u_slice_3/scan_out[0]`; release 1.0's views: +70.3 ps) | trial 22a and rehearsal 22b, eaa1766 |
+| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every port, condition, mode and corner (trial 21c: +3.5 ps at `scan_out[12]`, `scan_out[13]`, `scan_out[20]`; release 1.1's views: +1,321.6 ps) | trial 22a and rehearsal 22b, eaa1766 |
 
 The record is in runs/ (Timing models).
 

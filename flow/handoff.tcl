@@ -221,10 +221,11 @@ foreach level $levels {
       continue
     }
     set views $::env(TIMING_VIEWS)/$level
+    set context [expr {$level eq "slice" ? ", its outputs behind the nets of the top it was characterized for" : ""}]
     foreach mode $modes {
       set lib $views/${design}_${mode}_$corner.lib
       add [file tail $lib] $lib flow/characterize.tcl $views/characterize_${mode}_$corner.log \
-        "$level timing model in $mode mode at [liberty_conditions $lib $corner], tables over transition and load, characterized on the routed database in a session of this mode and corner alone"
+        "$level timing model in $mode mode at [liberty_conditions $lib $corner], tables over transition and load, characterized on the routed database in a session of this mode and corner alone$context"
     }
     set lib $views/${design}_$corner.lib
     add [file tail $lib] $lib flow/merge_views.tcl $views/merge_$corner.log \

@@ -474,6 +474,12 @@ real (runs/release_1_2_rehearsal22b.txt). It ended in 2 h 39 min with exit statu
 - The only failing steps were release 1.0's and release 1.1's own checks, each in `check-flat-timing` alone, on the
   listed skew inside a slice (32.2 to 32.3 ps at SS, 30.3 ps at FF, against the plan's 30 ps).
 
+After it, `make handoff RELEASE=1.2` (8 threads, beside the release sign-off below) wrote the 39 files of release
+1.2's hand-off in 4 minutes. Run again once the file list named the slice views' context, it wrote the list anew
+and left the other files as they were. `signoff run signoff/guillemot_release_1_2.toml --release` (7 threads) gave
+SIGNOFF PASS (31 checks; lock not applicable, as above) in 29 minutes. With these two after it, a release run is
+estimated at about 5 h 30 min.
+
 The views waited 31 minutes for release 1.0's sign-off, which ran 51 minutes on three threads while twelve threads
 stood idle. `make signoff` now starts them once the slice stream ends, on twelve threads beside the check stream
 (commit 3bc95d5; that order was run with stand-in commands only). With it and run 19's layout time (2 h 53 min for
@@ -488,7 +494,8 @@ What was not run or checked
   22a, on release 1.1's build (run 19) and the views characterized from it.
 - `make signoff` ran in full only on prebuilt layouts (rehearsal 22b), and with the order of commit 3bc95d5 only with
   stand-in commands; its clean-checkout time is estimated, not measured.
-- The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2, and it was not run again.
+- The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2; `make signoff` runs it all
+  the same, and it gave SIGNOFF PASS in rehearsal 22b as in run 19.
 - The flat sessions read the top's SPEF first and each slice's after it, as flat timing does. The nets at the slice
   pins are in both files, and reading the top's SPEF again after the slices' moved 258 port slacks by up to 140 ps
   in a probe. A second probe (trial 22a, at `u_slice_3/scan_out[0]`) showed why: with the top's file read last, the

@@ -379,7 +379,11 @@ at the slice then
   at its own effective load, below the total, so the early arc errs early, which is safe in hold.
 
 The late delay stays lumped, which is safe. After each SPEF the session checks that every output net carries the
-wire; a first try named the far node in a form that OpenSTA drops with only a warning. Trial 22a built every view of
+wire; a first try named the far node in a form that OpenSTA drops with only a warning, and a copy of the script that
+names it so again stops on that check ("out_data[0] carries 0.169 fF of wire ..., not its own 0.129 and the level
+above's 0.500", FLW-0065). `make check-view-context-fault` gives the context step a top SPEF without the nets at the
+slice pins, and the characterization a context line of the wrong form and a context without `out_eol`; each stopped
+its step. Trial 22a built every view of
 both levels so (`make r12-views` on run 19's build) and ran both checks at every mode and corner against the flat
 sessions of trial 21c, which the views do not enter:
 

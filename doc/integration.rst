@@ -641,8 +641,8 @@ positive difference means that the view is optimistic, and the check fails beyon
 
 On release 1.1's top, release 1.0's views (which release 1.1 keeps) are optimistic by up to +70.3 ps of setup at SS
 (`u_slice_7/cfg_hstep[3]`) and +7.1 ps of hold at FF (`u_slice_3/fill_column[0]`), because their arcs are single
-values at an ideal input transition. Release 1.2's views (trial 22a) are within +1.0 ps of flat timing at every pin,
-mode and corner. Their outputs are pessimistic by up to 9.0 ps of hold at TT (`u_slice_0/out_data[9]`) and 5.9 ps of
+values at an ideal input transition. Release 1.2's views (run 23, as in trial 22a) are within +1.0 ps of flat timing
+at every pin, mode and corner. Their outputs are pessimistic by up to 9.0 ps of hold at TT (`u_slice_0/out_data[9]`) and 5.9 ps of
 setup at SS (`u_slice_3/scan_out[0]`), the price of taking them behind the top's nets (section Timing models). The
 per-group figures are in the run record (Timing models). Across the slice boundary the flat run stays the reference.
 
@@ -679,6 +679,10 @@ SPEF, LEF, GDS and SDC files are release 1.1's. `make handoff RELEASE=1.2` write
 (`guillemot_slow.lib`, `guillemot_slice_slow.lib` and so on). The top's sign-off of release 1.2 reads the slices'
 views for both modes.
 
+Release 1.2 is commit 3f0b839, built in run 23 from a clean checkout in one `make signoff`. Its top, timed through
+the new slice views, gives SIGNOFF PASS with setup +2.1 ps at SS and hold +2.8 ps at FF, as flat timing does. Like
+releases 1.0 and 1.1 it goes to integration with the skew inside a slice listed (section Clocks).
+
 For integration:
 
 - Time the block with `guillemot_MODE_CORNER.lib` in each mode, or with `guillemot_CORNER.lib` in both.
@@ -711,7 +715,7 @@ Known weaknesses and what was not run
 - No capture patterns were run, and fault coverage is unknown. Dynamic IR drop, electromigration and crosstalk were
   not analysed.
 - The slice's timing model of releases 1.0 and 1.1 is optimistic at inputs that the top drives slowly and, by about
-  6 ps of hold, at its outputs. Release 1.2's is within 1.0 ps of optimism at every slice pin (trial 22a), and
+  6 ps of hold, at its outputs. Release 1.2's is within 1.0 ps of optimism at every slice pin (run 23), and
   pessimistic at its outputs by up to 9.0 ps of hold; it is taken behind release 1.1's top's nets and holds for that
   top (section Timing model at the slice boundary). The flat run is the reference.
 - The characterized views assume that every input of a level sees one transition, since each was characterized

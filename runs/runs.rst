@@ -345,6 +345,19 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Timing models
+   * - 23
+     - release 1.2 from a clean checkout at 3f0b839 (one `make signoff`, 4 h 4 min, exit status 2): slice, top and
+       release 1.1's ECO built again as run 19's, every sign-off SIGNOFF PASS, both boundary checks pass, the only
+       failing steps the listed skew inside a slice; then release 1.2's hand-off and release sign-off
+     - all three releases to GDS and signed off, release 1.2's views, hand-off and release sign-off
+     - run 19's (the same final DEF and netlists)
+     - 1,900.9 (top, release 1.2 sign-off)
+     - +2.1 (sign-off)
+     - 0.0
+     - +2.8 (FF; sign-off)
+     - none
+     - 0 (sign-off)
+     - Timing models
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -491,13 +491,41 @@ both levels on eight threads, run alone), a clean-checkout `make signoff` is est
 then 38 minutes of ECO, about 24 minutes of views and 65 of sign-offs and flat sessions, three at a time. That is an
 estimate from two runs, not a measured clean run.
 
+Release run 23
+--------------
+
+Release 1.2 is commit 3f0b839. Run 23 cloned it afresh beside the project, with build/ an empty folder and HOME
+empty, and ran `make signoff` alone, then `make handoff RELEASE=1.2` and the release sign-off side by side
+(runs/release_1_2_run23.txt). `make signoff` started at 23:10 UTC and ended at 03:14 UTC, 4 h 4 min, with exit
+status 2:
+
+- The layouts came out as run 19's: the slice (44 min) and the top (72 min) on eight threads, then release 1.1's ECO
+  (38 min). Their final DEF, netlist and SPEF files are byte for byte run 19's, the SPEF but for its date line, and
+  each GDS file differs from run 19's in its date records only (GDSII records compared one by one).
+- Every sign-off gave SIGNOFF PASS: the slice (29 checks), release 1.0's top (30), release 1.1's (32) and release
+  1.2's (32, setup +2.1 ps at SS, hold +2.8 ps at FF; `[frozen]` 5 of 5, goals 4 of 4). Lock passed at each level,
+  since this checkout stands beside the project's lock.
+- Release 1.2's views are byte for byte those of rehearsal 22b (every Liberty file of both levels and the slice's
+  context), so both boundary checks gave trial 22a's figures at every mode and corner: worst optimism +1.0 ps at each
+  level, pessimism up to 9.0 ps of hold at TT (`u_slice_0/out_data[9]`) and 5.9 ps of setup at SS
+  (`u_slice_3/scan_out[0]`) at the slice outputs.
+- The only failing steps were release 1.0's and release 1.1's own checks, each in `check-flat-timing` alone, on the
+  listed skew inside each slice (32.2 to 32.3 ps at SS, 30.3 ps at FF, against the plan's 30 ps); their sixteen FAIL
+  lines each are that item and nothing else. Flat timing of release 1.1 met setup (+2.1 ps at SS), hold (+8.4 ps at
+  SS, +2.8 ps at FF), insertion (581.3 ps) and the skew over both levels (85.0 ps at SS).
+
+The order of commit 3bc95d5 ran for real here: the views started at 01:45, when release 1.1's ECO ended, and ran
+beside release 1.0's sign-off. Then `make handoff RELEASE=1.2` (eight threads) wrote 39 files in 4 minutes, and
+`signoff run signoff/guillemot_release_1_2.toml --release` (seven threads) gave SIGNOFF PASS (32 checks) in
+28 minutes. The whole release run took 4 h 33 min from the clone to the last verdict, against the estimate of about 5 h 30 min.
+
 What was not run or checked
 ---------------------------
 
-- Release 1.2 is not recorded from a clean checkout yet; every figure here is from run 21 and trials 21b, 21c and
-  22a, on release 1.1's build (run 19) and the views characterized from it.
-- `make signoff` ran in full only on prebuilt layouts (rehearsal 22b), and with the order of commit 3bc95d5 only with
-  stand-in commands; its clean-checkout time is estimated, not measured.
+- The figures of the sections before Release run 23 are from run 21, trials 21b, 21c and 22a and rehearsal 22b;
+  run 23 repeated the last of them byte for byte, and the earlier trials' views were not built again.
+- The clean-checkout time of `make signoff` was measured once (run 23). It depends on the machine's load; nothing
+  else ran beside it.
 - The slice's sign-off reads no view of its own, so nothing in it changes with release 1.2; `make signoff` runs it all
   the same, and it gave SIGNOFF PASS in rehearsal 22b as in run 19.
 - The flat sessions read the top's SPEF first and each slice's after it, as flat timing does. The nets at the slice

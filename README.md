@@ -21,12 +21,13 @@ Release 1.1 (commit df5a8ec) adds a count of lost line requests as a functional 
 and goal met; like release 1.0 it is not signed off as a whole, for the same skew inside a slice (section Release 1.1
 below).
 
-Release 1.2 (not yet made) replaces the timing views of both levels by views characterized as tables over
+Release 1.2 (commit 3f0b839) replaces the timing views of both levels by views characterized as tables over
 transition and load, in both modes, on the unchanged layouts of release 1.1, the slice's outputs behind the nets
-that the top hangs on them. In development (run 21, trial 22a, on run 19's build) release 1.2's configuration of the
-top gives SIGNOFF PASS, timed through the new slice views with its `[frozen]` keeps, and both views lie within
-1.0 ps of optimism of flat timing at every pin, mode and corner, against a 2 ps bound. It is not yet recorded from a
-clean checkout (section Release 1.2 below).
+that the top hangs on them. Run 23 built it with one `make signoff` from a clean checkout with `build/` empty
+(4 h 4 min, exit status 2). Release 1.2's configuration of the top gives SIGNOFF PASS, timed through the new slice
+views with its `[frozen]` keeps, also with `--release`, and both views lie within 1.0 ps of optimism of flat timing
+at every pin, mode and corner, against a 2 ps bound. Like releases 1.0 and 1.1 it is not signed off as a whole: the
+only failing item of the run is the same skew inside a slice (section Release 1.2 below).
 
 ## Targets
 
@@ -99,11 +100,10 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   written at an ideal input slew, so at slice inputs that the top drives slowly it is optimistic by up to 70.3 ps of
   setup at SS and 7.1 ps of hold at FF (`make check-model-boundary` on release 1.1's top, run 21); no pin meets on the
   model and misses flat, and the flat run is the reference.
-- Open for release 1.2: the record from one clean-checkout `make signoff` at its commit. Its views pass both
-  boundary checks in trial 22a; run 21's and trial 21c's views missed the 2 ps bound at the long-wire scan outputs
-  (up to +2.2 ps at the slice, +3.5 ps at the top), because a Liberty pin splits a resistive net (runs/, Timing
-  models). The cure makes the slice's view one for release 1.1's top, and costs up to 9.0 ps of hold pessimism at
-  `u_slice_0/out_data[9]`.
+- Release 1.2 (run 23): both levels' views within 1.0 ps of optimism of flat timing at every pin; run 21's and
+  trial 21c's views missed the 2 ps bound at the long-wire scan outputs (up to +2.2 ps at the slice, +3.5 ps at the
+  top), because a Liberty pin splits a resistive net (runs/, Timing models). The cure makes the slice's view one for
+  release 1.1's top, and costs up to 9.0 ps of hold pessimism at `u_slice_0/out_data[9]`.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
   checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
@@ -167,10 +167,15 @@ configuration. The ECO configuration gave SIGNOFF PASS (32 checks, its figures w
 ## Release 1.2
 
 Release 1.2 changes the timing views only. The layouts are release 1.1's (the slice of release 1.0, the top of
-release 1.1), `rtl/` and `tb/` stay locked, and the skew inside a slice stays listed as it is. It is not made yet:
-its views, checks and configuration are in place and were run in development (run 21, trials 21b, 21c and 22a,
-rehearsal 22b of `make signoff` on run 19's layouts), and the release is to be recorded from one `make signoff` at
-its commit from a clean checkout. Releases 1.0 and 1.1 build as before.
+release 1.1), `rtl/` and `tb/` stay locked, and the skew inside a slice stays listed as it is. Releases 1.0 and 1.1
+build as before.
+
+Release 1.2 is commit 3f0b839. Run 23 built it from a clean clone of that commit with `build/` empty, in one
+`make signoff`: 4 h 4 min with exit status 2, whose only failing steps are release 1.0's and release 1.1's own checks,
+each failing in flat timing on the skew inside each slice alone. Every sign-off gave SIGNOFF PASS: the slice (29
+checks), release 1.0's top (30), release 1.1's (32) and release 1.2's (32). Then `make handoff RELEASE=1.2`
+wrote 39 files in 4 minutes, and `signoff run signoff/guillemot_release_1_2.toml --release` gave SIGNOFF PASS (32
+checks) in 28 minutes. The record is in runs/ (Timing models, section Release run 23).
 
 - `flow/characterize.tcl` characterizes each level on its routed database and SPEF, one mode and corner a session,
   through the level's own constraints (the top through the slices' new views): setup and hold at every input over
@@ -192,16 +197,17 @@ its commit from a clean checkout. Releases 1.0 and 1.1 build as before.
   the check stream, then the sign-offs and checks of releases 1.1 and 1.2 three at a time on five threads each. A step that cannot run for want of what it
   reads is listed as failed.
 
-Runs 21, 22a and 22b, the rows that change (development, on run 19's build; release 1.2 is not recorded yet).
-Rehearsal 22b ran `make signoff` on run 19's layouts: every sign-off passed, both boundary checks passed, and its only
-failing item was the listed skew inside a slice:
+Release 1.2, the rows that change. Run 23 built it from a clean checkout at 3f0b839; its views are byte for byte
+those of rehearsal 22b, and line for line but for their dates those of trial 22a, on which the same figures were
+first measured.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| top sign-off, release 1.2 configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `[frozen]` 5 of 5; no cell added or removed (run 21 the same) | rehearsal 22b, eaa1766 |
-| pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | rehearsal 22b, eaa1766 (run 21 the same) |
-| slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every pin, mode and corner; outputs up to 9.0 ps pessimistic (run 21: +2.1 ps at `u_slice_3/scan_out[0]`; release 1.0's views: +70.3 ps) | trial 22a and rehearsal 22b, eaa1766 |
-| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every port, condition, mode and corner (trial 21c: +3.5 ps at `scan_out[12]`, `scan_out[13]`, `scan_out[20]`; release 1.1's views: +1,321.6 ps) | trial 22a and rehearsal 22b, eaa1766 |
+| top sign-off, release 1.2 configuration | SIGNOFF PASS | SIGNOFF PASS, 32 checks; also with `--release`; `[frozen]` 5 of 5; no cell added or removed | run 23, 3f0b839 |
+| pixel clock 889 ps at SS, hold at FF, top on the new slice views | slack >= 0 | setup +2.1 ps, hold +2.8 ps (flat: +2.1 and +2.8 ps) | run 23, 3f0b839 |
+| slice view against flat at every slice pin (`make check-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every pin, mode and corner; outputs up to 9.0 ps pessimistic (run 21: +2.1 ps at `u_slice_3/scan_out[0]`; release 1.0's views: +70.3 ps) | run 23, 3f0b839 |
+| top view against flat at every top port (`make check-top-model-boundary`) | <= 2 ps optimistic | +1.0 ps at worst, every port, condition, mode and corner (trial 21c: +3.5 ps at `scan_out[12]`, `scan_out[13]`, `scan_out[20]`; release 1.1's views: +1,321.6 ps) | run 23, 3f0b839 |
+| one `make signoff` from a clean checkout | within 6 h; only the listed skew fails | 4 h 4 min, exit status 2; failing: flat timing's skew inside a slice in releases 1.0 and 1.1 | run 23, 3f0b839 |
 
 The record is in runs/ (Timing models).
 

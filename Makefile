@@ -204,12 +204,15 @@ TOP_HANDOFF_SDC = $(call handoff_sdc,guillemot)
 HANDOFF_SDC_DEPS = $(call stamps,flow/handoff_sdc.tcl $(wildcard constraints/*.tcl))
 
 .PHONY: handoff handoff-sdc flat-netlist
-# RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's, and RELEASE=1.2 those of
-# release 1.2, whose timing views are characterized on release 1.1's layouts.
+# RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's, RELEASE=1.2 those of
+# release 1.2, whose timing views are characterized on release 1.1's layouts, and RELEASE=1.3 those of release
+# 1.3, whose layouts hold spare cells.
 ifeq ($(RELEASE),1.1)
 handoff: eco-handoff
 else ifeq ($(RELEASE),1.2)
 handoff: r12-handoff
+else ifeq ($(RELEASE),1.3)
+handoff: r13-handoff
 else
 handoff: $(HANDOFF)/FILES.txt
 endif
@@ -236,6 +239,7 @@ $(HANDOFF)/FILES.txt: $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(SLICE)/final.gds
 include ci.mk
 include eco/eco.mk
 include eco/release_1_2.mk
+include eco/release_1_3.mk
 include eco/clock_trial.mk
 include scripts/checks.mk
 include scripts/top_model.mk

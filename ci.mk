@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-function ci-slice-function ci-eco-function ci-early ci-checks
+.PHONY: ci ci-function ci-slice-function ci-eco-function ci-spare-configs ci-early ci-checks
 
-ci: ci-function ci-slice-function ci-eco-function ci-flow ci-checks ci-early
+ci: ci-function ci-slice-function ci-eco-function ci-spare-configs ci-flow ci-checks ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/guillemot
@@ -15,6 +15,11 @@ ci-slice-function:
 # Release 1.1 is judged on the patched copy of the sources.
 ci-eco-function: eco-source
 	$(SIGNOFF) run signoff/guillemot_eco.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_eco
+
+# Release 1.3's configurations, read against the locked limits and the sources they name
+ci-spare-configs: eco-source
+	$(SIGNOFF) run signoff/guillemot_slice_release_1_3.toml --only lock,design -j 4 --out $(CI_DIR)/guillemot_slice_release_1_3
+	$(SIGNOFF) run signoff/guillemot_release_1_3.toml --only lock,design -j 4 --out $(CI_DIR)/guillemot_release_1_3
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan LEVEL=slice
@@ -27,12 +32,15 @@ ci-early: ci-flow top-synth
 # SIGN-OFF
 .PHONY: signoff images
 
-# Every level of the three releases and every check runs, in three streams side by side (scripts/signoff.sh),
-# and the target fails at the end if any step failed. Release 1.1's ECO starts from release 1.0's routed top, and
-# release 1.2 characterizes the released slice behind the nets of release 1.1's top, and that top through the
-# slice's views. The steps' logs and times are in $(BUILD_DIR)/signoff_run.
+# Release 1.3, the newest, is built with what it rests on and signed off at both levels, with its own checks and
+# both boundary checks, in streams side by side (scripts/signoff_1_3.sh). RELEASE=1.0, 1.1 or 1.2 runs every
+# level of those three releases and every check of theirs (scripts/signoff.sh): release 1.1's ECO starts from
+# release 1.0's routed top, and release 1.2 characterizes the released slice behind the nets of release 1.1's
+# top, and that top through the slice's views. Either fails at the end if any step failed; the steps' logs and
+# times are in $(BUILD_DIR)/signoff_run.
+SIGNOFF_SCRIPT = $(if $(filter 1.0 1.1 1.2,$(RELEASE)),scripts/signoff.sh,scripts/signoff_1_3.sh)
 signoff:
-	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD_DIR=$(BUILD_DIR) ECO=$(ECO) ECO_RTL=$(ECO_SOURCE)/rtl scripts/signoff.sh
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD_DIR=$(BUILD_DIR) ECO=$(ECO) ECO_RTL=$(ECO_SOURCE)/rtl $(SIGNOFF_SCRIPT)
 
 # Layout pictures for runs/: placement scaled down from the flow's own pictures, final layouts drawn from the GDS
 images: slice-image top-image slice-picture top-picture

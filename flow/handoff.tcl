@@ -249,6 +249,22 @@ add $slice_design.spef $build_dir/slice/final.spef flow/fill.tcl $build_dir/slic
 add $top_design.spef $build_dir/top/final.spef flow/fill.tcl $build_dir/top/fill.log \
   "top parasitics for the slow, typical and fast corners alike, for the nets of $top_design.v"
 
+# SPARE LISTS
+if {[info exists ::env(SPARE_LISTS)]} {
+  foreach level $levels {
+    set design [dict get $designs $level]
+    set list $build_dir/$level/spares.txt
+    set groups [llength [regexp -all -inline -line {^group } [read_text $list]]]
+    set spares [llength [regexp -all -inline -line {^spare } [read_text $list]]]
+    set ties [llength [regexp -all -inline -line {^tie } [read_text $list]]]
+    if {$spares == 0} {
+      error "handoff: $list lists no spare"
+    }
+    add $design.spares.txt $list flow/spares.tcl $build_dir/$level/spares.log \
+      "$level spare cells, $groups groups of $spares spares and $ties tie cells, each with its cell, group, place and orientation, every instance named spare_*"
+  }
+}
+
 foreach level $levels {
   set design [dict get $designs $level]
   set what [expr {$level eq "slice" ? "slice port budgets" : "top constraints"}]

@@ -8,9 +8,10 @@ import zlib
 import klayout.db as db
 import numpy
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("top", "slice"):
-    sys.exit("usage: picture.py top|slice GDS PNG")
+if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("top", "slice"):
+    sys.exit("usage: picture.py top|slice GDS PNG [SPARES]")
 level, gds_file, png_file = sys.argv[1:4]
+spare_file = sys.argv[4] if len(sys.argv) == 5 else None
 platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # PICTURE SETTINGS
@@ -181,6 +182,39 @@ for name in supply_names:
             column = min(box.center().x // pixel, width - 1)
             mask[max(height - math.ceil(box.top / pixel), 0):height - max(box.bottom // pixel, 0), column] = True
     blend(mask, supply_colours[name], supply_alpha)
+
+# SPARE GROUPS
+# Each spare is drawn as a dot of at least 3 pixels, and each group's reach as a diamond of 30 um around its centre.
+spare_colour = (230, 20, 160)
+reach_colour = (120, 0, 90)
+if spare_file:
+    groups = []
+    spares = 0
+    with open(spare_file) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "group":
+                groups.append((float(words[2]), float(words[3])))
+            elif words[0] in ("spare", "tie"):
+                x = (float(words[4]) - die.left * layout.dbu) / (pixel * layout.dbu)
+                y = (float(words[5]) - die.bottom * layout.dbu) / (pixel * layout.dbu)
+                row, column = height - 1 - int(y), int(x)
+                image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = spare_colour
+                spares += 1
+    if not spares:
+        sys.exit(f"{spare_file}: no spare cells")
+    reach = 30.0 / (pixel * layout.dbu)
+    for cx, cy in groups:
+        x0 = (cx - die.left * layout.dbu) / (pixel * layout.dbu)
+        y0 = (cy - die.bottom * layout.dbu) / (pixel * layout.dbu)
+        for step_index in range(int(4 * reach) + 1):
+            offset = step_index / 4.0
+            for dx, dy in ((offset, reach - offset), (-offset, reach - offset), (offset, offset - reach), (-offset, offset - reach)):
+                row, column = height - 1 - int(y0 + dy), int(x0 + dx)
+                if 0 <= row < height and 0 <= column < width:
+                    image[row, column] = reach_colour
 
 # PNG
 # The picture is written as an indexed PNG, so it stays small without an image library.

@@ -11,48 +11,13 @@ R12=$BUILD_DIR/release_1_2
 LOG_DIR=$BUILD_DIR/signoff_run
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
+source scripts/signoff_steps.sh
 
 # The boundary checks read release 1.1's top and release 1.2's views, and every make call that builds a part of them
 # must name the same inputs.
 MODEL_ARGS="MODEL_TOP=$ECO/top MODEL_VIEWS=$R12/slice/guillemot_slice_CORNER.lib"
 TOP_MODEL_ARGS="TOP_MODEL_TOP=$ECO/top TOP_MODEL_VIEW=$R12/top/guillemot_MODE_CORNER.lib"
 SESSIONS="func_slow func_typical func_fast shift_slow shift_typical shift_fast"
-
-# STEPS
-# A step keeps its output in its own log and adds a line to steps.txt: name, exit status, minutes, command.
-step() {
-  local name=$1
-  shift
-  local start=$(date +%s)
-  echo "signoff: $name started $(date -u +%H:%M)"
-  "$@" > "$LOG_DIR/$name.log" 2>&1
-  local status=$?
-  local minutes=$(( ($(date +%s) - start) / 60 ))
-  echo "$name $status $minutes $*" >> "$LOG_DIR/steps.txt"
-  echo "signoff: $name ended with status $status after $minutes min"
-  return $status
-}
-
-# A stream marks what it has built, and another waits for the mark. A failed stage leaves a failed mark, so
-# that nothing waits for ever.
-mark() {
-  touch "$LOG_DIR/$1.$2"
-}
-
-wait_for() {
-  while [ ! -e "$LOG_DIR/$1.done" ] && [ ! -e "$LOG_DIR/$1.failed" ]; do
-    sleep 20
-  done
-  if [ -e "$LOG_DIR/$1.failed" ]; then
-    echo "signoff: $1 failed, so the steps after it in this stream do not run"
-    return 1
-  fi
-}
-
-finish() {
-  if [ "$1" -eq 0 ]; then mark "$2" done; else mark "$2" failed; fi
-  return $1
-}
 
 # LAYOUTS
 # The layouts run on eight threads, and what can start beside them on at most seven. Release 1.2's views come
@@ -91,21 +56,6 @@ check_stream() {
   step release_1_0_eco_wires $MAKE check-eco-wires CHECK_THREADS=3
 }
 
-# A stream that stops marks as failed whatever it has not yet built, and every stream marks its end.
-run_stream() {
-  local stream=$1
-  shift
-  local status=0
-  if ! ${stream}_stream > "$LOG_DIR/${stream}_stream.txt" 2>&1; then
-    for name in "$@"; do
-      [ -e "$LOG_DIR/$name.done" ] || mark $name failed
-    done
-    status=1
-  fi
-  mark ${stream}_stream_end done
-  return $status
-}
-
 run_stream layout slice top eco r12_top slice_views top_views &
 layout_pid=$!
 run_stream slice slice_signoff &
@@ -120,16 +70,7 @@ wait $check_pid || status=1
 # AFTER THE LAYOUTS
 # Release 1.1's sign-off and checks and release 1.2's sign-off and boundary checks, each on five threads, three
 # at a time, the longest first. The flat sessions of the boundary checks are steps of their own; the top's take
-# their conditions from the top's views. An entry names before a colon a mark that it waits for, or none.
-# A step that cannot run for want of what it reads is listed as failed.
-not_run() {
-  local reason=$1
-  shift
-  for name in "$@"; do
-    echo "$name 1 0 not run, since $reason" >> "$LOG_DIR/steps.txt"
-  done
-}
-
+# their conditions from the top's views.
 release_steps=()
 if [ ! -e "$LOG_DIR/eco.done" ]; then
   not_run "release 1.1's layout failed" release_1_1_checks release_1_1_signoff \
@@ -156,33 +97,7 @@ if [ -e "$LOG_DIR/eco.done" ]; then
   done
 fi
 
-# A step that names a mark runs once the mark is there, and is recorded as failed without running if the mark
-# failed.
-run_entry() {
-  step ${1#*:} > /dev/null
-}
-
-slots=3
-queue=("${release_steps[@]}")
-while [ ${#queue[@]} -gt 0 ]; do
-  waiting=()
-  for entry in "${queue[@]}"; do
-    need=${entry%%:*}
-    if [ "$need" != - ] && [ -e "$LOG_DIR/$need.failed" ]; then
-      name=${entry#*:}
-      echo "${name%% *} 1 0 not run, since $need failed" >> "$LOG_DIR/steps.txt"
-      continue
-    fi
-    if [ "$need" != - ] && [ ! -e "$LOG_DIR/$need.done" ] || [ "$(jobs -rp | wc -l)" -ge $slots ]; then
-      waiting+=("$entry")
-      continue
-    fi
-    run_entry "$entry" &
-  done
-  queue=("${waiting[@]}")
-  [ ${#queue[@]} -gt 0 ] && sleep 10
-done
-wait
+run_queue 3 "${release_steps[@]}"
 
 # The comparisons, once every view and flat session exists
 if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/top_views.done" ]; then
@@ -191,14 +106,5 @@ if [ -e "$LOG_DIR/r12_top.done" ] && [ -e "$LOG_DIR/top_views.done" ]; then
   wait
 fi
 
-# SUMMARY
-echo "signoff: steps (name, exit status, minutes)"
-awk '{ note = ($4 == "not") ? "  " substr($0, index($0, "not run")) : ""; printf "  %-36s %3s %5s%s\n", $1, $2, $3, note }' \
-  "$LOG_DIR/steps.txt"
-if awk '$2 != 0 { failed = 1 } END { exit !failed }' "$LOG_DIR/steps.txt"; then
-  status=1
-fi
-for stream in layout slice check; do
-  grep -h "failed, so" "$LOG_DIR/${stream}_stream.txt"
-done
+summarize layout slice check || status=1
 exit $status

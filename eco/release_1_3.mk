@@ -20,9 +20,14 @@ r13-layout: r13-slice r13-top
 
 # SLICE
 # The released final DEF, written with the GDS, is the start that the ECO route compares every held wire with.
+# The slice's synthesis, floorplan and synchronizer list are release 1.0's, which the floorplan and target checks
+# read beside the final database; the top's synchronizer list is release 1.1's.
 $(R13_SLICE)/spares.odb: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE_DEPS) $(SPARE_DEPS) $(call stamps,flow/eco_wires.tcl)
 	mkdir -p $(R13_SLICE)
 	cp $(SLICE)/final.odb $(R13_SLICE)/start.odb
+	ln -sfn $(abspath $(SLICE)/synth.v) $(R13_SLICE)/synth.v
+	ln -sfn $(abspath $(SLICE)/floorplan.odb) $(R13_SLICE)/floorplan.odb
+	ln -sfn $(abspath $(SLICE)/synchronizers.txt) $(R13_SLICE)/synchronizers.txt
 	LEVEL=slice SPARE_START_DEF=$(SLICE)/final.def $(R13_RUN) -log $(R13_SLICE)/spares.log flow/spares.tcl
 
 $(R13_SLICE)/eco.odb: $(R13_SLICE)/spares.odb $(SLICE)/final.gds $(SLICE_DEPS) $(R13_ROUTE_DEPS)
@@ -47,6 +52,7 @@ $(R13_SLICE_VIEWS) &: $(R13_SLICE)/final.odb $(SLICE_DEPS) $(call stamps,flow/ab
 $(R13_TOP)/spares.odb: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(R13_SLICE_VIEWS) $(ECO_DEPS) $(SPARE_DEPS) $(call stamps,flow/eco_wires.tcl)
 	mkdir -p $(R13_TOP)
 	cp $(ECO_TOP)/final.odb $(R13_TOP)/start.odb
+	ln -sfn $(abspath $(ECO_TOP)/synchronizers.txt) $(R13_TOP)/synchronizers.txt
 	LEVEL=top SPARE_START_DEF=$(ECO_TOP)/final.def $(R13_RUN) -log $(R13_TOP)/spares.log flow/spares.tcl
 
 $(R13_TOP)/eco.odb: $(R13_TOP)/spares.odb $(ECO_TOP)/final.gds $(ECO_DEPS) $(R13_ROUTE_DEPS)

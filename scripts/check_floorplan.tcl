@@ -288,20 +288,26 @@ dict for {clock bits} $scan_chains {
 set chain_target 4
 report_item [expr {$chain_count == $chain_target}] "scan chain count" "$chain_count chains, $chain_target required"
 
-# Every flop but a synchronizer's must be on exactly one chain.
+# Every flop but a synchronizer's or a spare's must be on exactly one chain. Spare flops (release 1.3) have no
+# scan input and their clock and data are tied.
 set left_out {}
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   if {[string match ICG* [$master getName]]} continue
   incr flop_count
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {![dict exists $on_chain [$inst getName]] && [lsearch -exact $synchronizers [$inst getName]] < 0} {
     lappend left_out [$inst getName]
   }
 }
 report_item [expr {[llength $left_out] == 0}] "scan coverage" \
-  "[dict size $on_chain] of $flop_count flops on chains, [llength $synchronizers] synchronizer flops kept off, [llength $left_out] left out [lrange $left_out 0 4]"
+  "[dict size $on_chain] of $flop_count flops on chains, [llength $synchronizers] synchronizer flops and $spare_flops spare flops kept off, [llength $left_out] left out [lrange $left_out 0 4]"
 
 # Each slice chain passes through the top on buffers only, scan_in[4k + j] to pin j of slice k and back.
 if {$level eq "top"} {

@@ -63,6 +63,7 @@ if [ -e "$LOG_DIR/r13_top.done" ] && [ -e "$LOG_DIR/r13_slice.done" ]; then
   release_steps+=("top_views:release_1_3_signoff $SIGNOFF run signoff/guillemot_release_1_3.toml -j 5")
   release_steps+=("-:release_1_3_checks $MAKE -k checks LEVEL=top BUILD_DIR=$R13 RTL_DIR=$ECO_RTL CHECK_THREADS=5")
   release_steps+=("-:release_1_3_spares $MAKE -k check-spares check-spares-fault check-clock-tree check-clock-tree-fault CHECK_THREADS=5")
+  release_steps+=("-:release_1_3_slice_floorplan $MAKE check-floorplan LEVEL=slice BUILD_DIR=$R13 CHECK_THREADS=5")
   for session in $SESSIONS; do
     release_steps+=("top_views:release_1_3_top_flat_$session $MAKE CHECK_THREADS=5 $TOP_MODEL_ARGS $R13/checks/top_model/${session}_flat.txt")
   done
@@ -70,7 +71,7 @@ if [ -e "$LOG_DIR/r13_top.done" ] && [ -e "$LOG_DIR/r13_slice.done" ]; then
     release_steps+=("-:release_1_3_slice_flat_$session $MAKE CHECK_THREADS=5 $MODEL_ARGS $R13/checks/model/${session}_flat.txt")
   done
 else
-  not_run "release 1.3's layouts failed" release_1_3_signoff release_1_3_checks release_1_3_spares \
+  not_run "release 1.3's layouts failed" release_1_3_signoff release_1_3_checks release_1_3_spares release_1_3_slice_floorplan \
     $(for session in $SESSIONS; do echo release_1_3_top_flat_$session release_1_3_slice_flat_$session; done)
 fi
 run_queue 3 "${release_steps[@]}"

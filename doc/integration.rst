@@ -692,6 +692,45 @@ For integration:
 - Balance the chip's clock to the clock tree paths of the view, which give the reference register's early and
   late latency over the clock pin's transition.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare groups to both levels for a later metal-only fix (run record Spare cells). The slice holds 17
+groups of 24 spares, 408 in all, over its standard-cell area. The top holds 35 groups, 242 spares, where its own
+cells are: 13 logic groups of 10 spares on the spine, 4 at the APB registers on the south edge and in the middle
+channel, and 18 repeater groups of 4 spares in the channels and edge strips. Every function cell lies within 30 um
+(Manhattan) of a group's centre at its own level: at most 26.2 um in the slice and 27.6 um at the top. Nothing
+changes at the pins, and the LEF of each level is release 1.1's.
+
+Every spare and tie instance is named `spare_gNN_...` (`spare_g03_07_NOR2x1`, tie cell `spare_g03_tie1`, tie net
+`spare_g03_tie1_low`), so an ECO script finds them with `get_cells spare_*` or by the prefix in odb. The hand-off
+lists each spare with its cell, group, place and orientation in `guillemot_slice.spares.txt` and
+`guillemot.spares.txt`, with each group's centre. The slice's list holds for all eight instances, at the place of the
+instance.
+
+A metal-only fix may use:
+
+- the spares: DFFHQNx1, INVx1, INVx2, BUFx2, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1 and
+  OAI22x1 (slice), AO21x1, OA21x2 (slice), XOR2x2, XNOR2x2 (slice) and MAJx2 (slice), all LVT;
+- a tie cell's output for a constant 0, and an unused spare inverter on a tie net for a constant 1.
+
+Each spare input is tied low through its group's tie cells and each output is open, so a fix must first cut the
+input's tie wire. The threshold voltage of a spare cannot change in metal, so a fix that needs RVT or SLVT timing
+must be taken as LVT.
+
+The spare flops are off the clock tree and the scan chains. A fix that connects a spare flop's clock to a leaf of the
+tree adds that pin's load to the leaf, which moves the leaf's arrival and the skew, so the tree must be timed again
+with the new load. A spare flop is on no scan chain, so a fix that uses one loses scan access to that register:
+its state cannot be shifted in or out, and test patterns must treat it as uncontrolled.
+
+Release 1.3's figures, from run 24 (Spare cells record), against releases 1.0 and 1.2: slice setup at SS +9.4 ps
+(+9.8 ps) and hold at FF +7.4 ps (unchanged); top setup +3.6 ps (+2.1 ps) and hold +2.5 ps (+2.8 ps), on release
+1.3's slice views; flat over both levels, setup +3.6 ps at SS and hold +2.5 ps at FF, with insertion delay and skew
+unchanged. The slice's views are characterized again on release 1.3's slice and differ little from release 1.2's:
+pin capacitances by at most 0.006 fF, and table values by at most 0.56 ps at SS, 0.49 ps at TT and 0.37 ps at FF.
+Both sign-offs are SIGNOFF OPEN on sign-off's count of the spare flops as clock tree changes alone (section Known
+weaknesses).
+
 Known weaknesses and what was not run
 -------------------------------------
 
@@ -718,6 +757,12 @@ Known weaknesses and what was not run
   6 ps of hold, at its outputs. Release 1.2's is within 1.0 ps of optimism at every slice pin (run 23), and
   pessimistic at its outputs by up to 9.0 ps of hold; it is taken behind release 1.1's top's nets and holds for that
   top (section Timing model at the slice boundary). The flat run is the reference.
+- Release 1.3 is SIGNOFF OPEN at both levels (run 24): sign-off's `[frozen]` keep `clock_tree` counts each spare flop
+  as a change to the clock tree although its clock is tied low. The project's own clock tree comparison finds the
+  released trees unchanged at both levels.
+- The spares sit where the released M2 left their pins free, so a group's spares spread over up to 8 um around its
+  point and a fix's wire to a spare may be longer than the reach alone suggests. Spare flops are DFFHQNx1 without a
+  scan input.
 - The characterized views assume that every input of a level sees one transition, since each was characterized
   with all inputs at the same value. Where inputs with different transitions meet in one gate before the first
   register (the APB decode of the top), a timer reads the view with the transition of the pin alone.

@@ -358,6 +358,50 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Timing models
+   * - 24a
+     - slice, release 1.3 spares
+     - ECO route of the tie nets (stopped)
+     - 408 spares, 51 ties added
+     - not measured
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 144 router violations on new nets, 100 of them shorts (39 with SDFHx1's own M2)
+     - Spare cells
+   * - 24b
+     - slice, release 1.3 spares
+     - ECO route, ten router iterations (stopped)
+     - 408 spares, 102 ties added
+     - not measured
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 1 short between a tie net and a released net, which the route would reroute
+     - Spare cells
+   * - 24c
+     - slice, release 1.3 spares
+     - ECO route, M2 cost weighted 3
+     - 408 spares, 102 ties added
+     - not measured
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 on new nets, no released net routed again
+     - Spare cells
+   * - 24
+     - release 1.3, both levels (slice of trial 24c)
+     - GDS, views, sign-off of both levels, own and boundary checks
+     - slice 31,054; top 13,755 (spares in, ties aside)
+     - 4,190.5 (slice), 1,925.8 (top)
+     - +9.4 (slice), +8.8 (top)
+     - 0.0
+     - +7.4 (slice), +1.4 (top; FF)
+     - none
+     - 0 (sign-off)
+     - Spare cells
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -29,6 +29,15 @@ views with its `[frozen]` keeps, also with `--release`, and both views lie withi
 at every pin, mode and corner, against a 2 ps bound. Like releases 1.0 and 1.1 it is not signed off as a whole: the
 only failing item of the run is the same skew inside a slice (section Release 1.2 below).
 
+Release 1.3 adds spare cells to both levels, for a later fix in metal alone: 17 groups and 408 spares in the slice,
+35 groups and 242 spares at the top, each function cell within 30 um of a group's centre (at most 26.2 um in the slice
+and 27.6 um at the top). It is an ECO on release 1.0's routed slice and release 1.1's routed top, which adds only
+spares, their tie cells and tie nets and reroutes no released net. Run 24, the development build of release 1.3,
+gives SIGNOFF OPEN at both levels: every check passes but the `[frozen]` keep `clock_tree`, which sign-off fails on
+every added flop although each spare flop's clock is tied low (a 'tool:' row in signoff/pending, with
+`make check-clock-tree` standing in). Release 1.3 is not yet recorded from a clean checkout (section Release 1.3
+below).
+
 ## Targets
 
 Release 1.0. Run 16 is the clean-checkout rebuild of the slice of run 13 and the top of run 15, and its netlists and
@@ -104,6 +113,11 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   trial 21c's views missed the 2 ps bound at the long-wire scan outputs (up to +2.2 ps at the slice, +3.5 ps at the
   top), because a Liberty pin splits a resistive net (runs/, Timing models). The cure makes the slice's view one for
   release 1.1's top, and costs up to 9.0 ps of hold pessimism at `u_slice_0/out_data[9]`.
+- Open in release 1.3 (signoff/pending, 'tool:' rows): sign-off's `[frozen]` keep `clock_tree` counts each spare
+  flop as a change to the clock tree although its clock is tied low, so both levels are SIGNOFF OPEN (run 24), and
+  `signoff run --release` cannot pass while the rows stand. `make check-clock-tree` stands in. Sign-off also counts
+  each new tie net under `nets_rerouted`, so that goal is bounded at the tie nets rather than at 0, and the ECO
+  route's comparison with the released DEF shows that no released net changed.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
   checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
@@ -211,6 +225,60 @@ first measured.
 
 The record is in runs/ (Timing models).
 
+## Release 1.3
+
+Release 1.3 adds spare groups to both levels, so that a later fix can be made in metal alone. The slice is release
+1.0's and the top release 1.1's with release 1.3's slice in all eight places, each with spares, their tie cells and
+tie nets added and nothing else changed. `rtl/` and `tb/` stay locked, and the skew inside a slice stays listed as
+it is. Releases 1.0, 1.1 and 1.2 build as before, and `make signoff RELEASE=1.2` (or 1.0 or 1.1) signs them off as
+in run 23.
+
+- `flow/spares.tcl` designs each level's grid from its rows, leaves out points that no function cell needs, and places
+  each group's spares where the released M2 leaves their pins free. Every input is tied low through a tie cell of
+  its group, every output is open, and the spare flops are off the clock tree and the scan chains. The tie nets are
+  routed by release 1.1's held-wiring route, which compares every other net with the released final DEF. The mix,
+  grid and trials are in runs/ (Spare cells).
+- `signoff/guillemot_slice_release_1_3.toml` and `signoff/guillemot_release_1_3.toml` include the locked limits. Their
+  `[frozen]` tables start from the released final DEF of each level and keep ports, pins, pin order, outline,
+  placement and clock tree, with nothing excepted. Their goals bound the cells added at the planned spares and ties
+  (510 and 311) and the cells removed, resized and moved at 0. Sign-off counts each new tie net as rerouted, so
+  `nets_rerouted` is bounded at the tie nets (102 and 69), and the ECO route shows that no released net changed.
+- Sign-off's `clock_tree` keep counts every added flop as a change, whatever drives its clock pin, so both levels are
+  OPEN on that item alone (34 and 17 spare flops). The row in signoff/pending starts with 'tool:', and
+  `make check-clock-tree` stands in: the released tree's cells and places, its clock nets with every pin and its
+  sinks are the same at both levels, and no spare pin is on a clock net. It fails on a moved clock buffer and an
+  open register clock (`make check-clock-tree-fault`).
+- `make check-spares` reads both final layouts and fails where a planned spare is missing or moved, a spare input is
+  not tied, a spare output is connected or a function cell lies beyond 30 um of every group's centre.
+  `make check-spares-fault` shows it failing on a slice with one spare removed and one input open.
+- The slice's views are characterized again on release 1.3's slice by release 1.2's method, behind the nets of
+  release 1.3's top, and the top's through them. `make handoff RELEASE=1.3` adds each level's spare list
+  (`guillemot_slice.spares.txt`, `guillemot.spares.txt`).
+- `make signoff` builds release 1.3 with what it rests on (release 1.0's layouts, release 1.1's ECO, the views) and
+  runs both sign-offs, release 1.3's own checks and both boundary checks (`scripts/signoff_1_3.sh`).
+
+Release 1.3, the rows that change, from run 24, the development build of release 1.3 on run 23's layouts of
+releases 1.0 and 1.1. Release 1.3 has no commit of record yet, since it has not been built from a clean checkout.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| slice sign-off, release 1.3 configuration | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: `[frozen]` `clock_tree` alone (34 spare flops, 'tool:' row) | run 24, e02f80d |
+| slice `[frozen]` and goals | keeps unchanged; cells added <= 510; none removed, resized or moved; tie nets only rerouted | ports, pins, pin order, outline, placement 0 changes; 510 added, 0 removed, resized or moved; 102 nets rerouted, all of them new tie nets | run 24, e02f80d |
+| cells, function and spare | spares not counted as function | slice 30,646 function cells, 408 spares and 102 tie cells; top 13,513 function cells, 242 spares and 69 tie cells (release 1.1's function cells unchanged) | run 24, e02f80d |
+| spares, slice | about 1% to 2%, every function cell within 30 um | 408 spares in 17 groups, 102 tie cells (1.33% of 30,646 function cells); worst reach 26.2 um | run 24, e02f80d |
+| spares, top | about 1% to 2%, every function cell within 30 um | 242 spares in 35 groups, 69 tie cells (1.79% of 13,513 function cells); worst reach 27.6 um | run 24, e02f80d |
+| top sign-off, release 1.3 configuration | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: `[frozen]` `clock_tree` (17 spare flops, 'tool:' row) and `levels`, which follows the slice's OPEN | run 24, e02f80d |
+| top `[frozen]` and goals | keeps unchanged; cells added <= 311; none removed, resized or moved; tie nets only rerouted | ports, pins, pin order, outline, placement 0 changes; 311 added, 0 removed, resized or moved; 69 nets rerouted, all of them new tie nets | run 24, e02f80d |
+| released clock trees (`make check-clock-tree`) | unchanged, no spare on a clock net | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 24, e02f80d |
+| spares (`make check-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um | PASS at both levels | run 24, e02f80d |
+| pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.4 ps (release 1.0: +9.8 ps), hold +7.4 ps (unchanged) | run 24, e02f80d |
+| pixel clock 889 ps at SS, hold at FF, top on release 1.3's slice views | slack >= 0 | setup +3.6 ps (release 1.2: +2.1 ps), hold +2.5 ps (+2.8 ps) | run 24, e02f80d |
+| pixel clock, flat over both levels | slack >= 0 | setup +3.6 ps at SS; hold +8.3 ps at SS, +2.5 ps at FF; both modes | flat run of run 24, e02f80d |
+| insertion delay and skew, both levels | <= 595 ps, <= 100 ps | 581.3 ps; pixel clock 85.0 ps at SS, 79.1 ps at FF; APB clock 55.1 and 59.8 ps (unchanged) | flat run of run 24, e02f80d |
+| skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 24, e02f80d |
+| SLVT share, spares counted | <= 32% of cells | slice 6.5% (2,025 of 31,054), top 3.8% (517 of 13,755), block 6.4% | run 24, e02f80d |
+| power, workload | | slice 50.52 mW (50.52), block 408.65 mW (408.65) | run 24, e02f80d |
+
 ## Using it
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD and its `sta`,
@@ -232,12 +300,21 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff RELEASE=1.2     # release 1.2's views in build/release_1_2/handoff
     make clock-eco-layout        # the fourth slice clock attempt (no release), in build/clock_eco
     make check-slice-skew SKEW_STAGE=clock_eco_routed  # the pair rule on a slice alone, against release 1.0's port registers
-    make signoff         # every level to GDS, then signoff and the project's own checks
+    make r13-layout r13-views    # release 1.3: spares in both levels, GDS, stock and characterized views
+    make check-spares check-clock-tree   # release 1.3's spares and the released clock trees, on the final layouts
+    make check-spares-fault check-clock-tree-fault   # both seen to fail on a broken layout
+    make handoff RELEASE=1.3     # release 1.3's views and spare lists in build/release_1_3/handoff
+    make signoff         # release 1.3 with what it rests on, its sign-off and checks
+    make signoff RELEASE=1.2     # releases 1.0, 1.1 and 1.2, each level signed off, with their own checks
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice,
 `--only lock,design,bench` of release 1.1 on the patched copy, the slice flow through global placement with the
-floorplan check, and `signoff run --early` on both levels. `make signoff` builds the three releases and runs
-`signoff run` on the slice, the top, release 1.1's top and release 1.2's top, with the project's own checks: on
+floorplan check, `--only lock,design` of release 1.3's two configurations, and `signoff run --early` on both
+levels. `make signoff` builds release 1.3 on release 1.0's layouts and release 1.1's ECO, and runs `signoff run` on
+release 1.3's slice and top, with `make check-spares`, `make check-clock-tree`, their fault targets, the project's
+own checks on release 1.3's layouts and both boundary checks on its views. `make signoff RELEASE=1.2` builds the
+three earlier releases and runs `signoff run` on the slice, the top, release 1.1's top and release 1.2's top, with
+the project's own checks: on
 releases 1.0 and 1.1 the floorplan and scan targets, a four-state simulation in Icarus, the other targets that
 sign-off does not measure, the scan shift simulation through all 36 chains, and flat timing in `sta` over both levels
 at SS and FF in both modes (setup, hold, slew, insertion delay, skew and the bank-to-window paths); on release 1.2 the

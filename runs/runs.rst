@@ -402,6 +402,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Spare cells
+   * - 24d
+     - release 1.3 rehearsal at e02f80d (one `make signoff` on run 23's layouts of releases 1.0 and 1.1, 1 h 46 min,
+       exit status 2)
+     - both levels' spares, views, sign-offs, own and boundary checks
+     - run 24's (the same final DEF and netlists)
+     - 4,198.5 (slice), 1,929.8 (top; sign-off)
+     - +9.4 (slice), +3.6 (top; sign-off)
+     - 0.0
+     - +7.4 (slice), +2.5 (top; FF, sign-off)
+     - none
+     - 0 (sign-off)
+     - Spare cells
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -258,6 +258,126 @@ input of the second, and the check failed with `FAIL missing spare_g00_17_AOI22x
 `FAIL open input spare_g00_03_INVx1/A`. The floorplan check now counts the spare flops apart from the flops that must
 be on a chain (34 in the slice and 17 at the top, none on a chain), and every chain is as released.
 
+Rehearsal 24d
+-------------
+
+`make signoff` (`scripts/signoff_1_3.sh`) ran at e02f80d in a clone, on copies of run 23's layouts of releases 1.0
+and 1.1 with release 1.3's folder empty: 1 h 46 min, exit status 2 (excerpt in release_1_3_rehearsal24d.txt). The
+released layouts were up to date (0 minutes each), and the release 1.3 steps took 12 minutes for the slice's
+spares, 13 for its sign-off, 15 for the top's spares, 17 and 6 for the views and 36 for the top's sign-off. Its
+final DEF files, netlists, spare lists and views are byte for byte run 24's, and its SPEF files differ in their date
+lines only. The failing steps are these:
+
+- Both sign-offs failed `record`, because the rows of runs/signoff.csv for release 1.3 were written by run 24 after
+  that commit, and the top's `levels` failed with the slice's run. Their other items are run 24's.
+- Release 1.3's own checks failed in flat timing on the 16 lines of the skew inside a slice alone.
+
+Both boundary checks passed at every mode and corner: the slice's view is at most +1.0 ps optimistic (hold at FF,
+`u_slice_5/fill_data[23]`), the top's at most +1.0 ps (hold at FF, `scan_in[15]`), as on release 1.2.
+
+From a clean checkout, release 1.0's layouts and release 1.1's ECO take 2 h 34 min before the top's spares can start
+(run 23), so one `make signoff` is estimated at about 4 h 10 min.
+
+Before and after
+----------------
+
+Before is release 1.0's slice and release 1.2's top (the layout of release 1.1) from run 23; after is release
+1.3 from run 24, whose figures rehearsal 24d gave again. Sign-off's figures unless marked flat (the flat run over
+both levels, `make check-flat-timing`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice before
+     - slice after
+     - top before
+     - top after
+     - flat before
+     - flat after
+   * - function cells
+     - 30,646
+     - 30,646
+     - 13,513
+     - 13,513
+     -
+     -
+   * - spare cells, tie cells
+     - 0, 0
+     - 408, 102
+     - 0, 0
+     - 242, 69
+     -
+     -
+   * - standard-cell area (um2)
+     - 4,147.7
+     - 4,198.5
+     - 1,900.9
+     - 1,929.8
+     -
+     -
+   * - setup at SS (ps)
+     - +9.8
+     - +9.4
+     - +2.1
+     - +3.6
+     - +2.1
+     - +3.6
+   * - hold at FF (ps)
+     - +7.4
+     - +7.4
+     - +2.8
+     - +2.5
+     - +2.8
+     - +2.5
+   * - insertion delay at SS (ps)
+     - 164.3
+     - 164.4
+     - 528.9
+     - 528.9
+     - 581.3
+     - 581.3
+   * - skew at SS (ps)
+     - 18.9
+     - 18.9
+     - 45.8
+     - 45.8
+     - 85.0 (inside a slice 32.3)
+     - 85.0 (inside a slice 32.3)
+   * - static IR drop, VDD and VSS
+     - 0.48%, 0.51%
+     - 0.48%, 0.51%
+     - 0.90%, 1.10%
+     - 0.90%, 1.10%
+     -
+     -
+   * - power, workload (mW)
+     - 50.52
+     - 50.52
+     - 408.64 (block)
+     - 408.65 (block)
+     -
+     -
+   * - leakage (mW)
+     - 0.816
+     - 0.816
+     - 0.0184
+     - 0.0187
+     -
+     -
+   * - SLVT share
+     - 6.6%
+     - 6.5%
+     - 3.8%
+     - 3.8%
+     - 6.5% (block)
+     - 6.4% (block)
+
+The spares add 1.2% to the slice's standard-cell area and 1.5% to the top's. Setup at SS falls by 0.4 ps inside the
+slice, where the tie wires run beside released nets, and the top's rises by 1.5 ps, read on the re-characterized
+slice views. Hold at FF falls by 0.3 ps at the top and in the flat run. The SLVT shares count every spare; the
+share falls because the spares are LVT.
+
 What was not checked
 --------------------
 
@@ -271,3 +391,5 @@ What was not checked
   them, and passed with them, but a spare's function is not exercised.
 - Release 1.3 has not been built from a clean checkout with `build/` empty. Run 24 and rehearsal 24d build it on run
   23's layouts of releases 1.0 and 1.1.
+- `make handoff RELEASE=1.3` has not been run to its end. A first try on run 24's build began to characterize the
+  slice's views again and was stopped, and the cause was not found.

@@ -35,7 +35,8 @@ and 27.6 um at the top). It is an ECO on release 1.0's routed slice and release 
 spares, their tie cells and tie nets and reroutes no released net. Run 24, the development build of release 1.3,
 gives SIGNOFF OPEN at both levels: every check passes but the `[frozen]` keep `clock_tree`, which sign-off fails on
 every added flop although each spare flop's clock is tied low (a 'tool:' row in signoff/pending, with
-`make check-clock-tree` standing in). Release 1.3 is not yet recorded from a clean checkout (section Release 1.3
+`make check-clock-tree` standing in). Rehearsal 24d ran `make signoff` for release 1.3 on run 23's released layouts in 1 h 46 min and
+rebuilt run 24's layouts byte for byte. Release 1.3 is not yet recorded from a clean checkout (section Release 1.3
 below).
 
 ## Targets
@@ -271,6 +272,8 @@ releases 1.0 and 1.1. Release 1.3 has no commit of record yet, since it has not 
 | top `[frozen]` and goals | keeps unchanged; cells added <= 311; none removed, resized or moved; tie nets only rerouted | ports, pins, pin order, outline, placement 0 changes; 311 added, 0 removed, resized or moved; 69 nets rerouted, all of them new tie nets | run 24, e02f80d |
 | released clock trees (`make check-clock-tree`) | unchanged, no spare on a clock net | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 24, e02f80d |
 | spares (`make check-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um | PASS at both levels | run 24, e02f80d |
+| slice and top views against flat (both boundary checks) | <= 2 ps optimistic | +1.0 ps at worst at each level, every pin, mode and corner | rehearsal 24d, e02f80d |
+| one `make signoff` | within 6 h from a clean checkout | not yet run from a clean checkout; 1 h 46 min on run 23's released layouts, whose build took 2 h 34 min in run 23 | rehearsal 24d, e02f80d |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.4 ps (release 1.0: +9.8 ps), hold +7.4 ps (unchanged) | run 24, e02f80d |
 | pixel clock 889 ps at SS, hold at FF, top on release 1.3's slice views | slack >= 0 | setup +3.6 ps (release 1.2: +2.1 ps), hold +2.5 ps (+2.8 ps) | run 24, e02f80d |
 | pixel clock, flat over both levels | slack >= 0 | setup +3.6 ps at SS; hold +8.3 ps at SS, +2.5 ps at FF; both modes | flat run of run 24, e02f80d |

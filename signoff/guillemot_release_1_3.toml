@@ -95,8 +95,8 @@ reason = "line counts are held until the free-running handshake acknowledges the
 [frozen]
 start = "build/release_1_1/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+except = ["spare_*_DFFHQNx1"]
+reason = "the spare flops are added cells with their clock pins tied low through the spare groups' tie cells; they join no clock net, and make check-clock-tree compares the released tree's cells, places, clock nets and sinks with the start"
 
 # The planned spares and ties, from the grid and groups of flow/spares.tcl (17 logic groups of 10 spares and 3
 # tie cells, 18 repeater groups of 4 spares and 1 tie cell), set before the ECO run of the release.

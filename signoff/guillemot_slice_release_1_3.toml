@@ -64,8 +64,8 @@ reason = "the slice has no reset synchronizer or test multiplexer; the port is k
 [frozen]
 start = "build/slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+except = ["spare_*_DFFHQNx1"]
+reason = "the spare flops are added cells with their clock pins tied low through the spare groups' tie cells; they join no clock net, and make check-clock-tree compares the released tree's cells, places, clock nets and sinks with the start"
 
 # The planned spares and ties, from the grid and groups of flow/spares.tcl (17 groups of 24 spares and 6 tie
 # cells), set before the ECO run of the release.

@@ -440,19 +440,20 @@ both resets.
      - after release
    * - `rst_pix_n`
      - 16 `clk_pix` cycles
-     - `src_ready` is low from the second rising edge of `clk_pix` after the fall, `pix_valid` is low and line requests
+     - `src_ready` and `pix_valid` are low from the 2nd rising edge of `clk_pix` after the fall, and line requests
        are ignored. The APB registers keep their values.
-     - `src_ready` stays low for 8 cycles, and line requests in them are ignored. If enable is still set, the scaler
-       starts again at the next frame request.
+     - `src_ready` is high again from the 8th rising edge of `clk_pix` after the rise, and line requests sampled at the
+       first 8 rising edges are ignored. If enable is still set, the scaler starts again at the next frame request.
    * - `rst_apb_n`
      - 4 `clk_apb` cycles
-     - `apb_pready` is low from the first rising edge of `clk_apb` after the fall. The registers return to their reset
+     - `apb_pready` is low from the 1st rising edge of `clk_apb` after the fall. The registers return to their reset
        values, which clears enable. A running scaler completes its frame and stops.
-     - `apb_pready` stays low for 3 `clk_apb` cycles.
+     - `apb_pready` is high again from the 3rd rising edge of `clk_apb`.
 
 A pixel reset that meets a coefficient lane transfer can lose the lane, and software must reload each word that it
 was writing. In shift mode each synchronizer passes its pin straight through, which gives the scan patterns control of
-the resets. The full rules are in the Guillemot-SCL interface note, section Resets.
+the resets. The full rules are in the Guillemot-SCL interface note, section Resets, and the table counts edges as
+that note does (section Ports).
 
 Scan
 ----

@@ -13,7 +13,9 @@ specification (Guillemot-SCL plan, section Data path). The pixel clock is `clk_p
 Ports
 -----
 
-All ports are sampled or driven on the rising edge of their clock.
+All ports are sampled or driven on the rising edge of their clock. A value driven at rising edge c is on the port in
+cycle c and is sampled by the other side at edge c + 1, and an input sampled at edge c is in cycle c. Edges after a
+change of a pin are counted from the first rising edge after the change, which is the 1st.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +148,7 @@ A pixel is taken at a rising edge of `clk_pix` where `src_valid` and `src_ready`
 and `src_eol` must be stable while `src_valid` is high and `src_ready` low. `src_ready` does not depend on `src_valid`
 in the same cycle.
 
-While the scaler runs, the block counts columns and lines of the source frame:
+While the scaler is armed or runs, the block counts columns and lines of the source frame:
 
 - A pixel with `src_sof` high is column 0 of line 0.
 - Each following pixel is the next column. A pixel with `src_eol` high is the last of its line, and the next pixel is
@@ -155,13 +157,14 @@ While the scaler runs, the block counts columns and lines of the source frame:
 - A pixel whose column is `SRC_SIZE.width` or more is discarded. A line that ends at another column than
   `SRC_SIZE.width` - 1 counts one source line error in `LINE_COUNTS`. Columns of such a line that were not received
   hold earlier data, and output values that read them are not specified.
-- A `src_sof` in the middle of a frame starts a new frame at line 0. If it cuts a line short, that line counts one
-  source line error.
-- Lines with a number of `SRC_SIZE.height` or more are discarded.
+- A `src_sof` in the middle of a frame starts a new frame at line 0. The line that it cuts is discarded, and counts
+  one source line error unless exactly `SRC_SIZE.width` of its pixels had arrived.
+- Lines with a number of `SRC_SIZE.height` or more are discarded as they arrive, with `src_ready` high.
 
 The block holds one line being filled. After the pixel with `src_eol` is taken, `src_ready` stays low until that line
 has been taken into the line banks or discarded, so the source is paced by the output. At 2x the source is busy less
-than half of the time.
+than half of the time. While the scaler is armed, a complete line 0 waits in the fill bank, with `src_ready` low, until
+the first frame request acts.
 
 While the scaler is stopped, and out of reset, `src_ready` is high and every pixel is taken and discarded, so a source
 that was held in the middle of a frame can always reach its next `src_sof`.
@@ -169,14 +172,16 @@ that was held in the middle of a frame can always reach its next `src_sof`.
 Panel interface and output lines
 --------------------------------
 
-The panel interface asks for each output line with a one-cycle pulse on `pix_line_req`. For the first line of a frame
-`pix_frame_req` is high in the same cycle. `pix_frame_req` without `pix_line_req` is ignored.
+The panel interface asks for each output line with a one-cycle pulse on `pix_line_req`. Each cycle in which
+`pix_line_req` is high is one request. For the first line of a frame `pix_frame_req` is high in the same cycle.
+`pix_frame_req` without `pix_line_req` is ignored.
 
 A line is a burst of exactly 3840 words with `pix_valid` high in every cycle, `pix_eol` high on the last word and
 `pix_sof` high on the first word of line 0. `pix_sof` and `pix_eol` are low whenever `pix_valid` is low. From the first
-rising edge of `clk_pix` after `rst_pix_n` rises, `pix_data` is 0 in every cycle in which `pix_valid` is low. Output
-line y of a frame holds, in word j (0 to 3839), the subpixel of panel column 960k + j/4 (integer division) for slice k,
-channel j mod 4 (0 red, 1 green, 2 blue, 3 white).
+rising edge of `clk_pix` after `rst_pix_n` rises, `pix_data` is 0 in every cycle in which `pix_valid` is low, except
+while `rst_pix_n` is low, when it can still carry words of the burst that the reset cut off. Output line y of a frame
+holds, in word j (0 to 3839), the subpixel of panel column 960k + j/4 (integer division) for slice k, channel j mod 4
+(0 red, 1 green, 2 blue, 3 white).
 
 Timing of bursts:
 
@@ -188,11 +193,11 @@ Timing of bursts:
 - Requests that arrive during a burst, or while an earlier request waits, are queued and served in order. At most 15
   requests can wait; a further one is lost. From release 1.1 every lost request is counted in `LOST_REQUESTS`.
 - A frame request abandons every queued line of the current frame 40 cycles before it is due (the exact cycles are
-  given below), and sets the banks to wait for line 0 of a source frame. Output line 0 of the new frame is served
-  next. Source lines already in the tap rows are not reused across a frame request, but a complete line 0 that waits
-  in the fill bank is taken, so a source that runs ahead lets line 0 start in its due cycle. The line waiting in the
-  fill bank can therefore be taken or discarded, and `src_ready` rise, from 40 cycles before the frame request is
-  due, and a frame request that stops the scaler does so from then on.
+  given below), and sets the banks to wait for line 0 of a source frame. A line that it abandons counts no underrun.
+  Output line 0 of the new frame is served next. Source lines already in the tap rows are not reused across a frame
+  request, but a complete line 0 that waits in the fill bank is taken, so a source that runs ahead lets line 0 start
+  in its due cycle. The line waiting in the fill bank can therefore be taken or discarded, and `src_ready` rise, from
+  40 cycles before the frame request is due, and a frame request that stops the scaler does so from then on.
 - Once requests for all `OUT_SIZE.height` lines of a frame have joined the queue, further line requests are discarded
   until a frame request.
 
@@ -211,7 +216,7 @@ not specified.
 
 The fastest pace is one line every 3856 cycles, or 7680 panel pixels per 3856 x 0.889 ns, which is 2.24 Gpixel/s.
 
-Source lines needed by output line y are lines clamp(L - 1, 0, H - 1) to clamp(L + 2, 0, H - 1), where H is
+Source lines needed by output line y are lines clamp(L - 1, 0, H - 1) to clamp(L + 1, 0, H - 1), where H is
 `SRC_SIZE.height` and L is the integer part of `VSTART` + y x `VSTEP`. The block takes source lines into the banks in
 order. A complete line in the fill bank is taken if it is the next line that the banks need (line 0 after a frame
 request, else the line after the newest one held), and discarded if the banks need a line and it is another one. The
@@ -221,11 +226,15 @@ Start and stop
 --------------
 
 The scaler is stopped after reset. Setting `CONTROL.enable` arms it. The configuration registers are then copied to
-the pixel domain, and the scaler starts with the next frame request. It runs until `CONTROL.enable` is cleared, and
-then stops after the last line of the frame in which enable was cleared, or at the next frame request, whichever comes
-first. The frame request that finds enable cleared starts no new frame. A burst in progress is always completed, and
-the scaler is stopped at most 512 cycles after the last word of its last line. An armed scaler that has not started a
-frame stops as soon as it sees enable cleared.
+the pixel domain, and the scaler starts with the next frame request. A `src_sof` is counted from the 10th rising edge
+of `clk_pix` after the `clk_apb` edge that completes the write (one edge later if the synchronizer misses the first),
+or later while a coefficient lane crosses, and earlier pixels are discarded as while stopped.
+
+The scaler runs until `CONTROL.enable` is cleared, and then stops after the last line of the frame in which enable was
+cleared, or at the next frame request, whichever comes first. The frame request that finds enable cleared starts no
+new frame. A burst in progress is always completed, and the scaler is stopped at most 512 cycles after the last word
+of its last line. An armed scaler that has not started a frame stops as soon as it sees enable cleared. If enable is
+set again before the scaler has stopped, it stops as above and is then armed again.
 
 The pixel domain keeps its own copy of the configuration. Software can change the registers only while the scaler is
 stopped, so a running frame never sees a change, whatever happens on the APB side.
@@ -351,20 +360,23 @@ reset is asserted.
    * - `rst_pix_n`
      - 16 `clk_pix` cycles
      - The pixel domain stops, its configuration copy, counters and line state are cleared, and partly collected
-       coefficient words are discarded. `pix_valid` is low and `src_ready` low. A coefficient lane in flight when the
+       coefficient words are discarded. `pix_valid` and `src_ready` are low from the 2nd rising edge of `clk_pix`
+       after `rst_pix_n` falls. A coefficient lane in flight when the
        reset starts is either taken before it, and stored only if it completes its word, or taken after the reset
        ends. Software reloads every word that it was writing when a pixel reset came. The APB registers are unchanged; if enable is still set, the scaler is
-       armed again and starts at the next frame request.
+       armed again and starts at the next frame request. A `src_sof` is then counted from the 11th rising edge of
+       `clk_pix` after `rst_pix_n` rises (later while a coefficient lane crosses), and pixels taken before then are
+       discarded as while stopped.
    * - `rst_apb_n`
      - 4 `clk_apb` cycles
-     - The registers return to their reset values and `apb_pready` is low. Enable is therefore cleared, so a running
-       scaler completes its frame and stops, with the configuration it started with. A coefficient transfer in flight
-       is completed or dropped as a whole.
+     - The registers return to their reset values, and `apb_pready` is low from the 1st rising edge of `clk_apb`
+       after `rst_apb_n` falls. Enable is therefore cleared, so a running scaler completes its frame and stops, with
+       the configuration it started with. A coefficient transfer in flight is completed or dropped as a whole.
 
-`src_ready` is low from the second rising edge of `clk_pix` after `rst_pix_n` falls, and `apb_pready` from the first
-rising edge of `clk_apb` after `rst_apb_n` falls. `src_ready` stays low for 8 cycles after `rst_pix_n` rises, and
-`apb_pready` for 3 `clk_apb` cycles after `rst_apb_n` rises. No transfer is taken on either interface while the logic behind it is in reset. Line requests during the pixel
-reset and those 8 cycles are ignored.
+`src_ready` is high again from the 8th rising edge of `clk_pix` after `rst_pix_n` rises, and `apb_pready` from the 3rd
+rising edge of `clk_apb` after `rst_apb_n` rises. No transfer is taken on either interface while the logic behind it
+is in reset. Line requests during the pixel reset, and those sampled at the first 8 rising edges after `rst_pix_n`
+rises, are ignored.
 
 In shift mode (`test_mode` high) each reset synchronizer passes its pin straight through, so scan patterns control the
 resets.

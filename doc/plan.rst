@@ -134,6 +134,9 @@ Slice
 Ports
 ~~~~~
 
+The ring position that a tap row reads (0 to `VTAPS` - 1) and a lane number each take E = clog2(`VTAPS`) bits, which
+is 2 at 3 and 4 taps and 3 at 5.
+
 .. list-table::
    :header-rows: 1
 
@@ -179,8 +182,8 @@ Ports
      - with `seq_start`: vertical phase q
    * - `seq_edge`
      - in
-     - 2 x `VTAPS`
-     - with `seq_start`: ring position read by each tap row (field r in bits [2r+1:2r])
+     - E x `VTAPS`
+     - with `seq_start`: ring position read by each tap row (field r in bits [E r + E - 1 : E r])
    * - `cfg_hstart`
      - in
      - 26
@@ -203,7 +206,7 @@ Ports
      - table address
    * - `coef_lane`
      - in
-     - 2
+     - E
      - tap row of the lane
    * - `coef_data`
      - in
@@ -272,8 +275,15 @@ Coefficient load
 ~~~~~~~~~~~~~~~~
 
 The slice collects the lanes of a word in a staging register with one flag per lane. When the last missing lane
-arrives, the word is written into both copies at the address given with it, and the flags are cleared. Writes come only
-while the scaler is stopped, so they never meet a kernel read.
+arrives, the word is written into both copies at the address given with it, and the flags are cleared. A lane
+numbered `VTAPS` or more is ignored. Writes come only while the scaler is stopped, so they never meet a kernel read.
+
+Reset
+~~~~~
+
+A reset of the slice drops the line in flight, so `out_valid` stays low until the next `seq_start`. It also returns
+the ring pointer to 0 and clears the lane flags of the coefficient staging. The line banks and both table copies keep
+their contents.
 
 Top
 ---

@@ -57,7 +57,7 @@ DEF files are byte for byte those runs' own.
 | skew, both levels | <= 100 ps | pixel clock 87.4 ps at SS, 78.0 ps at FF; APB clock 54.7 ps at SS, 53.0 ps at FF (derated, below each pair's common point) | flat run of run 16, 113ac54 |
 | skew inside a slice (plan's budget) | <= 30 ps | 32.3 ps at SS, 30.3 ps at FF in function mode; 28.6 and 25.8 ps in shift mode | flat run of run 16, 113ac54 |
 | port register skew | <= 44.45 ps | slice 5.5 ps; top 28.8 ps | run 16, 113ac54 |
-| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 | bench `test=workload` in the top's sign-off, run 16, 113ac54 |
+| throughput (`bench_gpixel_per_s`) | >= 2.03 Gpixel/s | 2.2419 over the six back-to-back lines of one frame (a 3840 x 3 source at 2x) from their first word to their last, without the 16 idle cycles after the last line, and 2.2404 sustained at one line every 3856 cycles | bench `test=workload` in the top's sign-off, run 16, 113ac54 |
 | static IR drop | 1.5% a level | slice 0.51%, top 0.90% VDD and 1.10% VSS | run 16, 113ac54 |
 | power, workload | | slice 50.5 mW, block 408.6 mW | run 16, 113ac54 |
 | slice starting utilization | 53%, near square | 52.4%, 130.9 x 131.8 um core | run 16 (slice of run 13), 113ac54 |

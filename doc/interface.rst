@@ -228,7 +228,9 @@ Start and stop
 The scaler is stopped after reset. Setting `CONTROL.enable` arms it. The configuration registers are then copied to
 the pixel domain, and the scaler starts with the next frame request. A `src_sof` is counted from the 10th rising edge
 of `clk_pix` after the `clk_apb` edge that completes the write (one edge later if the synchronizer misses the first),
-or later while a coefficient lane crosses, and earlier pixels are discarded as while stopped.
+or later while a coefficient lane crosses, and earlier pixels are discarded as while stopped. A frame request starts a
+frame only if it acts at the 13th rising edge after that `clk_apb` edge or later (the 14th if the synchronizer misses
+the first).
 
 The scaler runs until `CONTROL.enable` is cleared, and then stops after the last line of the frame in which enable was
 cleared, or at the next frame request, whichever comes first. The frame request that finds enable cleared starts no

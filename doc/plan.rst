@@ -96,7 +96,8 @@ Gradients, direction and strength
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gradients are taken on the luma of four rows, a = 0 to 3, which are tap rows clamp(C - 1 + a, 0, VTAPS - 1), and
-the four tap columns, b = 0 to 3. Write Y[a][b] for that luma and d(u, w) for |u - w|. The four sums are
+the four tap columns, b = 0 to 3. Write Y[a][b] for that luma and d(u, w) for the absolute difference of u and w.
+The four sums are
 
 - horizontal: gh = d(Y10, Y11) + d(Y11, Y12) + d(Y12, Y13) + d(Y20, Y21) + d(Y21, Y22) + d(Y22, Y23)
 - vertical: gv = d(Y01, Y11) + d(Y11, Y21) + d(Y21, Y31) + d(Y02, Y12) + d(Y12, Y22) + d(Y22, Y32)

@@ -240,6 +240,7 @@ include ci.mk
 include eco/eco.mk
 include eco/release_1_2.mk
 include eco/release_1_3.mk
+include eco/release_1_4.mk
 include eco/clock_trial.mk
 include scripts/checks.mk
 include scripts/top_model.mk

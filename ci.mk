@@ -2,9 +2,9 @@
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-function ci-slice-function ci-eco-function ci-spare-configs ci-early ci-checks
+.PHONY: ci ci-function ci-slice-function ci-eco-function ci-r14-function ci-spare-configs ci-early ci-checks
 
-ci: ci-function ci-slice-function ci-eco-function ci-spare-configs ci-flow ci-checks ci-early
+ci: ci-function ci-slice-function ci-eco-function ci-r14-function ci-spare-configs ci-flow ci-checks ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/guillemot.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/guillemot
@@ -15,6 +15,10 @@ ci-slice-function:
 # Release 1.1 is judged on the patched copy of the sources.
 ci-eco-function: eco-source
 	$(SIGNOFF) run signoff/guillemot_eco.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_eco
+
+# Release 1.4 is judged on its own copy, which holds release 1.1's patch and then its own.
+ci-r14-function: r14-source
+	$(SIGNOFF) run signoff/guillemot_release_1_4.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_release_1_4
 
 # Release 1.3's configurations, read against the locked limits and the sources they name
 ci-spare-configs: eco-source

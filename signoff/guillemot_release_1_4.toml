@@ -1,0 +1,91 @@
+include = "signoff/guillemot.limits.toml"
+name = "guillemot-release_1_4"
+design = "designs/guillemot_release_1_4.json"
+patience = 6
+
+[vars]
+stage = "final"
+slice_views = "build/release_1_3/views/slice"
+
+# The layout of release 1.4 is not built yet, so only the function checks can run on this configuration.
+[files]
+synth = "build/release_1_4/top/synth.v"
+odb = "build/release_1_4/top/$stage.odb"
+gds = "build/release_1_4/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/guillemot.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/guillemot.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "guillemot_slice"
+lef = "build/release_1_3/slice/guillemot_slice.lef"
+gds = "build/release_1_3/slice/final.gds"
+lib = { slow = "$slice_views/guillemot_slice_slow.lib", typical = "$slice_views/guillemot_slice_typical.lib", fast = "$slice_views/guillemot_slice_fast.lib" }
+
+# Scan ports in function mode, where they carry no data. The pixel chains cross the block between a slice and the
+# south pins with no register at the top.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# APB word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word-aligned addresses, so the two byte-address bits select nothing"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef_transfer.acknowledge", "u_coef_transfer.request", "u_control.busy", "u_control.running", "u_registers.enable", "u_status_transfer.acknowledge", "u_status_transfer.request"]
+reason = "single-bit levels and handshake phases, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_reset.u_pixel_sync.u_stage_0", "u_reset.u_pixel_sync.u_stage_1"]
+reason = "asynchronous pixel reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_reset.u_apb_sync.u_stage_0", "u_reset.u_apb_sync.u_stage_1"]
+reason = "asynchronous register reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.vstep", "u_registers.vstart", "u_registers.src_width", "u_registers.src_height", "u_registers.slice_width", "u_registers.slice_hstart", "u_registers.slice_first", "u_registers.out_height", "u_registers.hstep"]
+reason = "configuration is copied through a clock gate opened only after the synchronized enable, and writes are refused while enable is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_transfer.hold_lane", "u_coef_transfer.hold_data", "u_coef_transfer.hold_address"]
+reason = "a coefficient lane is held until the four-phase handshake acknowledges it, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_transfer.hold"]
+reason = "line counts are held until the free-running handshake acknowledges them, and taken on the synchronized request"

@@ -89,3 +89,63 @@ reason = "a coefficient lane is held until the four-phase handshake acknowledges
 scheme = "qualified"
 from = ["u_status_transfer.hold"]
 reason = "line counts are held until the free-running handshake acknowledges them, and taken on the synchronized request"
+
+# FAULTS
+# Each changed line of the coefficient handshake, broken on its own in the patched copy, must fail the bench.
+[[fault]]
+patch = "tests/cases/coef_reset_no_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/coef_reset_ack_on_take.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/coef_reset_idle_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/coef_reset_awake_guard.patch"
+fails = "bench"
+
+# Release 1.1's faults, planted in release 1.4's copy. Their paths name release 1.1's copy, whose four leading
+# folders patch strips.
+[[fault]]
+name = "eco_lost_any_queue"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_any_queue.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_hold_order"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_hold_order.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_no_clear"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_no_increment"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_no_increment.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_no_saturation"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_no_saturation.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_past_frame"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_past_frame.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_read_mux"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_read_mux.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_lost_writable"
+build = "patch -d build/release_1_4/src -p4 --batch --forward < tests/cases/eco_lost_writable.patch"
+fails = "bench"

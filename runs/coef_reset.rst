@@ -171,6 +171,8 @@ Release 1.4:
 
 The twelve runs took 32.9 s (`rtl_simulation_s`), `test=apb,coef_reset` 3.7 s of it. An earlier version of the run,
 with a check frame after each lane and the whole table loaded, brought the sum to 42 s and was cut down to this one.
+`make ci-r14-function` from an empty `build/release_1_4` then passed as well, but with another job loading the machine
+every run was about 1.5 times slower, and sign-off noted 42 s in all against the 40 s it aims at.
 
 To see which sweep points fail, we ran the bench binary from a scratch copy of the bench (not committed) with the
 word 255 trials skipped and the sweep cut to one lane or one span of offsets, for example

@@ -443,17 +443,20 @@ both resets.
      - `src_ready` and `pix_valid` are low from the 2nd rising edge of `clk_pix` after the fall, and line requests
        are ignored. The APB registers keep their values.
      - `src_ready` is high again from the 8th rising edge of `clk_pix` after the rise, and line requests sampled at the
-       first 8 rising edges are ignored. If enable is still set, the scaler starts again at the next frame request.
+       first 8 rising edges are ignored. If enable is still set, the scaler is armed again, and a frame request starts
+       a frame once it is armed.
    * - `rst_apb_n`
      - 4 `clk_apb` cycles
      - `apb_pready` is low from the 1st rising edge of `clk_apb` after the fall. The registers return to their reset
        values, which clears enable. A running scaler completes its frame and stops.
      - `apb_pready` is high again from the 3rd rising edge of `clk_apb`.
 
-A pixel reset that meets a coefficient lane transfer can lose the lane, and software must reload each word that it
-was writing. In shift mode each synchronizer passes its pin straight through, which gives the scan patterns control of
-the resets. The full rules are in the Guillemot-SCL interface note, section Resets, and the table counts edges as
-that note does (section Ports).
+From release 1.4 a pixel reset loses a coefficient lane in flight unless the lane was taken before the reset, and it
+loses a `COEF_DATA` write that is accepted after the reset starts, before `STATUS.locked` shows it. Software must
+reload each word that it was writing, once `STATUS.locked` reads low. Up to release 1.3 such a lane can instead be
+taken after the reset ends. In shift mode each synchronizer passes its pin straight through, which gives the scan
+patterns control of the resets. The full rules, with the edges at which the scaler is armed again, are in the
+Guillemot-SCL interface note, section Resets, and the table counts edges as that note does (section Ports).
 
 Scan
 ----

@@ -228,9 +228,9 @@ Start and stop
 The scaler is stopped after reset. Setting `CONTROL.enable` arms it. The configuration registers are then copied to
 the pixel domain, and the scaler starts with the next frame request. A `src_sof` is counted from the 10th rising edge
 of `clk_pix` after the `clk_apb` edge that completes the write (one edge later if the synchronizer misses the first),
-or later while a coefficient lane crosses, and earlier pixels are discarded as while stopped. A frame request starts a
-frame only if it acts at the 13th rising edge after that `clk_apb` edge or later (the 14th if the synchronizer misses
-the first).
+or later while a coefficient lane crosses or a pixel reset has just ended (section Resets), and earlier pixels are
+discarded as while stopped. A frame request starts a frame only if it acts at the 13th rising edge after that
+`clk_apb` edge or later (the 14th if the synchronizer misses the first).
 
 The scaler runs until `CONTROL.enable` is cleared, and then stops after the last line of the frame in which enable was
 cleared, or at the next frame request, whichever comes first. The frame request that finds enable cleared starts no
@@ -363,12 +363,22 @@ reset is asserted.
      - 16 `clk_pix` cycles
      - The pixel domain stops, its configuration copy, counters and line state are cleared, and partly collected
        coefficient words are discarded. `pix_valid` and `src_ready` are low from the 2nd rising edge of `clk_pix`
-       after `rst_pix_n` falls. A coefficient lane in flight when the
-       reset starts is either taken before it, and stored only if it completes its word, or taken after the reset
-       ends. Software reloads every word that it was writing when a pixel reset came. The APB registers are unchanged; if enable is still set, the scaler is
-       armed again and starts at the next frame request. A `src_sof` is then counted from the 11th rising edge of
-       `clk_pix` after `rst_pix_n` rises (later while a coefficient lane crosses), and pixels taken before then are
-       discarded as while stopped.
+       after `rst_pix_n` falls. The APB registers are unchanged.
+
+       From release 1.4 a coefficient lane in flight when the reset starts is either taken before it, and stored
+       only if it completes its word, or lost. A `COEF_DATA` write that is accepted after `rst_pix_n` falls, before
+       `STATUS.locked` shows the reset, is lost as well. The pixel domain reports the coefficient transfer idle from
+       the 36th rising edge of `clk_pix` after `rst_pix_n` rises (later while a coefficient lane crosses), and
+       `STATUS.locked` can read low from the 3rd rising edge of `clk_apb` after that edge (one edge later if the
+       synchronizer misses the first). Once it reads low, software reloads every word that it was writing when the
+       reset came, and each lane written from then on is taken. Up to release 1.3 a lane in flight can instead be
+       taken after the reset ends, or taken twice, and the reload can then store wrong words.
+
+       If enable is still set, the scaler is armed again. A `src_sof` is then counted from the 43rd rising edge of
+       `clk_pix` after `rst_pix_n` rises (the 11th up to release 1.3), or later while a coefficient lane crosses,
+       and pixels taken before then are discarded as while stopped. A frame request starts a frame only if it acts
+       at the 46th rising edge or later (the 14th up to release 1.3). These are also the earliest edges when enable
+       is set after the reset.
    * - `rst_apb_n`
      - 4 `clk_apb` cycles
      - The registers return to their reset values, and `apb_pready` is low from the 1st rising edge of `clk_apb`

@@ -128,8 +128,10 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   ahead, so a burst that starts up to 17 cycles before the frame request is due is still sent. The note now gives
   the exact cycles, the RTL is unchanged, and the panel interface must leave 40 cycles between a line request and a
   following frame request, because the outcome of a shorter gap is not specified.
-- Known weaknesses of the design: a pixel reset in the middle of a coefficient lane transfer can lose the lane, so software
-  reloads the word in progress (interface note, section Resets). Two slice mutants survive because the interface
+- Known weaknesses of the design: from release 1.4 a pixel reset loses a coefficient lane in flight, and a
+  `COEF_DATA` write accepted early in the reset, so software reloads each word that it was writing once
+  `STATUS.locked` reads low (interface note, section Resets). Up to release 1.3 such a lane can instead be taken
+  after the reset, and the reload can then store wrong words. Two slice mutants survive because the interface
   note makes them unobservable at the ports (rtl/clock_gate.sv:9 on lane 1's gate clock, rtl/slice_coef.sv:40 on
   the word store); the reasons are in runs/ (Slice rebuild at RTL freeze).
 

@@ -80,11 +80,12 @@ First review
      - Horizontal phases are quantized to eight. The model reports the position error.
      - Model phase error figures in the plan
    * - R10
-     - The size limit is twice the planned cell count, so a slice 2.5 times the plan passes the size check.
+     - A size limit above the planned cell count lets a slice grow well past the plan and still pass the size check.
      - medium
-     - `VTAPS` is set nearest the planned 24,000 cells at trial synthesis, and every run record reports cells against
-       the plan.
-     - Trial synthesis record in runs/
+     - The limits give the specification's estimates, 24,000 cells a slice and 12,000 at the top, so sign-off's size
+       check admits at most 36,000 and 18,000 synthesized cells, buffers and ties aside. `VTAPS` is set nearest the
+       planned 24,000 cells at trial synthesis, and every run record reports cells against the plan.
+     - Trial synthesis record in runs/; sign-off's size check on every configuration (run 25)
 
 Second set of cases
 -------------------
@@ -117,9 +118,11 @@ Second set of cases
    * - S3
      - A coefficient write during a pixel reset is accepted, and its lanes are lost or the bus waits.
      - high
-     - The pixel domain counts as busy while in reset, so the write is refused. A busy handshake refuses a further
-       `COEF_DATA` write, and a word is stored only when all its lanes have arrived.
-     - `test=apb`, `test=reset_pix`
+     - The pixel domain counts as busy while in reset, so a write is refused once `STATUS.locked` shows the reset. A
+       write accepted before then, in about the first 30 ns of the reset, is lost from release 1.4, and software
+       reloads it (interface note, section Resets). A busy handshake refuses a further `COEF_DATA` write, and a word
+       is stored only when all its lanes have arrived.
+     - `test=apb`, `test=reset_pix`, `test=coef_reset` (release 1.4)
    * - S4
      - A source held in the middle of a frame while the scaler is stopped can never reach `src_sof`, and the restart
        waits for it forever.

@@ -85,7 +85,7 @@ First review
      - The limits give the specification's estimates, 24,000 cells a slice and 12,000 at the top, so sign-off's size
        check admits at most 36,000 and 18,000 synthesized cells, buffers and ties aside. `VTAPS` is set nearest the
        planned 24,000 cells at trial synthesis, and every run record reports cells against the plan.
-     - Trial synthesis record in runs/; sign-off's size check on every configuration (run 25)
+     - Trial synthesis record in runs/; sign-off's size check on every configuration (run 26)
 
 Second set of cases
 -------------------

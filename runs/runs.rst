@@ -414,6 +414,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Spare cells
+   * - 26
+     - every sign-off configuration, size check only (slice netlist of run 25, top netlists synthesized at 8767985)
+     - synthesis
+     - slice 25,051; top 9,447; releases 1.1 to 1.3 9,702; release 1.4 9,703 (buffers and ties aside)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - runs/size_checks_run26.txt
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -66,7 +66,7 @@ DEF files are byte for byte those runs' own.
 | SLVT share | <= 32% of cells | slice 6.6%, top 3.7%, block 6.5% | run 16, 113ac54 |
 | coverage | 90% lines and branches | top 99.4% lines and 96.5% branches | run 16 (top of run 15), 113ac54 |
 | mutants | sign-off's bars | top 30 of 30, control 20 of 20; slice 48 of 50 caught, 2 survivors | run 16, 113ac54 |
-| slice size | estimate 24,000 cells | 25,513 after synthesis | run 16 (slice of run 13), 113ac54 |
+| size (sign-off's check, buffers and ties aside) | at most 1.5 times the estimates of 24,000 cells a slice and 12,000 at the top: 36,000 and 18,000 | slice 25,051 (25,513 with buffers and ties); top 9,447, releases 1.1 to 1.3 9,702, release 1.4 9,703 | run 26 (runs/size_checks_run26.txt), 8767985 |
 
 Release 1.1, the rows that change. Run 19 built it from a clean checkout at df5a8ec; its layout is byte for byte
 that of trial 18b, on which the same figures were first measured.

@@ -1,6 +1,7 @@
 # RELEASED LOGIC
-# Repair in the ECO may size and buffer the patch's cells and the nets they join. Every other cell keeps its
-# master and place, and every other net its pins, so their wires stay as released.
+# The cells that a stage adds, and the spares that it puts to use, are its own. Repair in the ECO may size and
+# buffer the patch's cells and the nets they join. Every other cell keeps its master and place, and every other net
+# its pins, so their wires stay as released.
 proc read_added {} {
   global out_dir
   set added [dict create]
@@ -8,7 +9,7 @@ proc read_added {} {
   foreach report $reports {
     set handle [open $out_dir/reports/$report]
     foreach line [split [read $handle] \n] {
-      if {[lindex $line 0] eq "added"} {
+      if {[lindex $line 0] in {added used}} {
         dict set added [lindex $line 1] 1
       }
     }

@@ -232,17 +232,53 @@ Faults
 Release 1.1's fault patches name release 1.1's copy, so release 1.4's configuration plants them in its own copy with
 `patch -p4` as the fault's build.
 
+Metal fix on the spares (trial 27a)
+-----------------------------------
+
+The mended functions differ from release 1.1's synthesized top in three places, which we read off its netlist:
+
+- Each of the 43 take registers (`coef_write` and the 42 lane registers) has one gate pin on `awake` in its cone: the
+  shared NAND3 of the lane enables and an AND4 for each register. All 44 move to `guard_done`.
+- The acknowledge flop's OA211 reads `awake` on A2 beside `pixel_reset_n` on C. With A2 on the reset copy as well,
+  the gate gives `pixel_reset_n && request_sync`.
+- `coef_idle` is one NOR2 of `request_sync` and `acknowledge` with three loads. An AO21 (A1 and A2, B tied low) puts
+  `guard_done` into it ahead of the loads.
+
+flow/coef_reset_eco.tcl makes these changes on release 1.3's routed top: it finds the cones from the registers'
+D pins back through the buffers of the released layout, drives the 44 pins from a spare buffer on `guard_done`,
+takes the AO21 from the nearest spare group, and unwires the nets whose pins changed for the held-wiring route. Its
+stages in eco/release_1_4.mk end in a top with no cell added, moved or removed.
+
+Release 1.3's top did not exist on this machine yet, so the script was run on release 1.1's synthesized netlist,
+with a new AO21, buffer and tie cell standing in for the spares, and sign-off's equivalence check compared the result
+with release 1.4's synthesized netlist (a configuration copied from release 1.4's with `odb` on the trial's database):
+
+::
+
+    Coefficient ECO: 43 take registers, 44 pins on awake in their cones, 1 in the acknowledge cone
+    Coefficient ECO: spares used: spare_test_1 spare_test_2; 7 nets to route
+    PASS  equiv        6 of 6 items passed, 31 s
+
+The same check on release 1.1's netlist without the change fails, which shows that it sees the change:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 25 s
+            fail registers: 47 of 2487 registers' next states differ from the synthesised netlist:
+            u_coef_transfer.acknowledge, u_coef_transfer.coef_address[0], ... and 42 more
+
+Not run: the script on release 1.3's routed top, the choice of spares, the held-wiring route of the changed nets,
+and every check of the layout.
+
 Not checked
 -----------
 
-- Only lock, design, bench and faults ran on release 1.4. Coverage, mutants, gatesim, crossings and equivalence
-  were not run, and the layout ECO is not written, so `[files]` names a top that does not exist yet and the
-  configuration has no `[frozen]` table or goals.
+- Only lock, design, bench and faults ran on release 1.4, and equivalence on the netlist of trial 27a. Coverage,
+  mutants, gatesim and crossings were not run, and the layout ECO has not run on a routed top, so `[files]` names a
+  top that does not exist yet and the configuration has no `[frozen]` table or goals.
 - The 10 ns margin for a write accepted during the reset is argued above and swept at one pair of clocks only.
-- The interface note, section Resets, still says that a lane in flight may be taken after the reset ends. With
-  release 1.4 it is written before the reset or lost, and a `COEF_DATA` write accepted up to about 30 ns into a pixel
-  reset is lost as well, so software must count it among the words to reload.
 - After a pixel reset `STATUS.locked` stays high about 32 `clk_pix` cycles longer, and with enable set the scaler
-  arms again that much later. The interface note gives no figure for either, and the other eleven runs pass.
+  arms again that much later (interface note, section Resets). The bench checks neither figure, and the other eleven
+  runs pass.
 - The coefficient steps of `test=reset_pix` and `test=reset_both` still carry release 1.0's second reset and spare
   lanes, and their comments describe the old rule. They pass unchanged.

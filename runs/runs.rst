@@ -425,6 +425,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - not run
      - not run
      - runs/size_checks_run26.txt
+   * - 27a
+     - top, release 1.4 metal fix (flow/coef_reset_eco.tcl) on release 1.1's synthesized netlist, new cells standing
+       in for spares; equivalence with release 1.4's synthesized netlist passes
+     - netlist
+     - 10,497 and 3 trial cells
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Coefficient handshake across a pixel reset
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -436,7 +436,7 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - not run
      - not run
      - not run
-     - Coefficient handshake across a pixel reset
+     - Coefficient load across a pixel reset (release 1.4)
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

@@ -232,6 +232,24 @@ Faults
 Release 1.1's fault patches name release 1.1's copy, so release 1.4's configuration plants them in its own copy with
 `patch -p4` as the fault's build.
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutants on release 1.4's copy, with the function checks beside them (the crossings check
+stopped at once, since it reads the layout):
+
+::
+
+    signoff run signoff/guillemot_release_1_4.toml --only lock,design,bench,coverage,mutants,crossings
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 396 s
+    ERROR crossings    0 of 1 items passed, 0 s
+            error run: files.odb: there is no file build/release_1_4/top/final.odb
+
+Lines 99.1% (793 of 800) and branches 96.2% (279 of 290), against release 1.0's 99.4% and 96.5%; mutants 30 of 30
+and control mutants 20 of 20 caught.
+
 Metal fix on the spares (trial 27a)
 -----------------------------------
 
@@ -273,9 +291,9 @@ and every check of the layout.
 Not checked
 -----------
 
-- Only lock, design, bench and faults ran on release 1.4, and equivalence on the netlist of trial 27a. Coverage,
-  mutants, gatesim and crossings were not run, and the layout ECO has not run on a routed top, so `[files]` names a
-  top that does not exist yet and the configuration has no `[frozen]` table or goals.
+- Lock, design, bench, coverage, mutants and faults ran on release 1.4, and equivalence on the netlist of trial
+  27a. Gatesim and crossings need the layout, which does not exist yet, since the ECO has not run on a routed top,
+  and the configuration has no `[frozen]` table or goals.
 - The 10 ns margin for a write accepted during the reset is argued above and swept at one pair of clocks only.
 - After a pixel reset `STATUS.locked` stays high about 32 `clk_pix` cycles longer, and with enable set the scaler
   arms again that much later (interface note, section Resets). The bench checks neither figure, and the other eleven

@@ -7,7 +7,6 @@ patience = 6
 stage = "final"
 slice_views = "build/release_1_3/views/slice"
 
-# The layout of release 1.4 is not built yet, so only the function checks can run on this configuration.
 [files]
 synth = "build/release_1_4/top/synth.v"
 odb = "build/release_1_4/top/$stage.odb"
@@ -89,6 +88,36 @@ reason = "a coefficient lane is held until the four-phase handshake acknowledges
 scheme = "qualified"
 from = ["u_status_transfer.hold"]
 reason = "line counts are held until the free-running handshake acknowledges them, and taken on the synchronized request"
+
+# RELEASE 1.4
+# A fix in metal on release 1.3's routed top: spares put to use and pins moved between nets, every cell where it
+# stood. The start is release 1.3's final DEF, which already holds the spares.
+[frozen]
+start = "build/release_1_3/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Estimate before the first ECO run on a routed top: the nets whose pins the fix moves, which were seven on the
+# synthesized netlist (trial 27a), and up to three more where the released layout buffers awake. The bound is one and
+# a half times that.
+[[goal]]
+figure = "nets_rerouted"
+max = 15
 
 # FAULTS
 # Each changed line of the coefficient handshake, broken on its own in the patched copy, must fail the bench.

@@ -732,8 +732,9 @@ Release 1.3's figures, from run 24 (Spare cells record), against releases 1.0 an
 1.3's slice views; flat over both levels, setup +3.6 ps at SS and hold +2.5 ps at FF, with insertion delay and skew
 unchanged. The slice's views are characterized again on release 1.3's slice and differ little from release 1.2's:
 pin capacitances by at most 0.006 fF, and table values by at most 0.56 ps at SS, 0.49 ps at TT and 0.37 ps at FF.
-Both sign-offs are SIGNOFF OPEN on sign-off's count of the spare flops as clock tree changes alone (section Known
-weaknesses).
+Sign-off's `clock_tree` keep counts each added flop as a change, so both configurations list the spare flops under
+the `[frozen]` table's `except`, and `make check-clock-tree` shows the released trees unchanged. The slice gives
+SIGNOFF PASS so (run 25).
 
 Known weaknesses and what was not run
 -------------------------------------
@@ -761,9 +762,8 @@ Known weaknesses and what was not run
   6 ps of hold, at its outputs. Release 1.2's is within 1.0 ps of optimism at every slice pin (run 23), and
   pessimistic at its outputs by up to 9.0 ps of hold; it is taken behind release 1.1's top's nets and holds for that
   top (section Timing model at the slice boundary). The flat run is the reference.
-- Release 1.3 is SIGNOFF OPEN at both levels (run 24): sign-off's `[frozen]` keep `clock_tree` counts each spare flop
-  as a change to the clock tree although its clock is tied low. The project's own clock tree comparison finds the
-  released trees unchanged at both levels.
+- Release 1.3's top has not been signed off with the spare flops excepted: run 24 gave SIGNOFF OPEN on the
+  `clock_tree` keep before the `except` entry, and run 25 stopped before the top was built.
 - The spares sit where the released M2 left their pins free, so a group's spares spread over up to 8 um around its
   point and a fix's wire to a spare may be longer than the reach alone suggests. Spare flops are DFFHQNx1 without a
   scan input.

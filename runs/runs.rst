@@ -414,6 +414,18 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - 0 (sign-off)
      - Spare cells
+   * - 25
+     - release 1.3 from a clean checkout at af5a032 (one `make signoff`, stopped after 5 h 0 min in release 1.0's top
+       layout)
+     - release 1.0's slice and release 1.3's slice to sign-off (SIGNOFF PASS, 30 checks); top stopped in its ECO stage
+     - 30,646 (slice), 31,156 with spares and ties
+     - 4,198.5 (slice; sign-off)
+     - +9.4 (slice; sign-off)
+     - 0.0
+     - +7.4 (slice; FF, sign-off)
+     - none
+     - 0 (sign-off)
+     - runs/release_1_3_run25.txt; Spare cells
    * - 26
      - every sign-off configuration, size check only (slice netlist of run 25, top netlists synthesized at 8767985)
      - synthesis

@@ -378,11 +378,31 @@ slice, where the tie wires run beside released nets, and the top's rises by 1.5 
 slice views. Hold at FF falls by 0.3 ps at the top and in the flat run. The SLVT shares count every spare; the
 share falls because the spares are LVT.
 
+Spare flops excepted (run 25)
+-----------------------------
+
+Sign-off's help (topic closing, section ECOs) says that the `[frozen]` keep `clock_tree` counts an added flop and
+that such cells are listed under `except`. Both configurations now list `spare_*_DFFHQNx1` there with the reason,
+and the 'tool:' rows are gone from signoff/pending. Run 25, `make signoff` from a clean checkout at af5a032 with `build/` empty, rebuilt
+release 1.0's slice and release 1.3's slice (the same 408 spares, 102 tie cells and 26.2 um reach) and signed the
+slice off:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 140 s
+            note: clock_tree: frozen.except allows 34 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS guillemot_slice-release_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are run 24's: setup +9.4 ps, hold +7.4 ps, 4,198.5 um2 of cells, 50.52 mW. The run was stopped in
+release 1.0's top layout (runs table, run 25), so the top's configuration has not been run with the `except` entry.
+
 What was not checked
 --------------------
 
-- Neither level gives SIGNOFF PASS, and `signoff run --release` was not run on either configuration in run 24,
-  since it cannot pass while the 'tool:' rows stand.
+- The top's configuration has not been run with the spare flops excepted, and `signoff run --release` was run on
+  neither configuration.
 - No metal-only fix was made with the spares, so nothing shows that a given fix fits a group and its neighbours
   beyond the mix itself. The reach is measured to a group's centre, and a group's spares spread over up to 8 um
   around its point.

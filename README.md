@@ -32,12 +32,19 @@ only failing item of the run is the same skew inside a slice (section Release 1.
 Release 1.3 adds spare cells to both levels, for a later fix in metal alone: 17 groups and 408 spares in the slice,
 35 groups and 242 spares at the top, each function cell within 30 um of a group's centre (at most 26.2 um in the slice
 and 27.6 um at the top). It is an ECO on release 1.0's routed slice and release 1.1's routed top, which adds only
-spares, their tie cells and tie nets and reroutes no released net. Run 24, the development build of release 1.3,
-gives SIGNOFF OPEN at both levels: every check passes but the `[frozen]` keep `clock_tree`, which sign-off fails on
-every added flop although each spare flop's clock is tied low (a 'tool:' row in signoff/pending, with
-`make check-clock-tree` standing in). Rehearsal 24d ran `make signoff` for release 1.3 on run 23's released layouts in 1 h 46 min and
-rebuilt run 24's layouts byte for byte. Release 1.3 is not yet recorded from a clean checkout (section Release 1.3
-below).
+spares, their tie cells and tie nets and reroutes no released net. Sign-off's `[frozen]` keep `clock_tree` counts every added
+flop as a change, so both configurations list the spare flops under `except`, and `make check-clock-tree` shows the
+released trees unchanged. Run 25, `make signoff` from a clean checkout at af5a032, gave the slice SIGNOFF PASS
+(30 checks) and was stopped before the top was built, because on the present machine the whole run is estimated
+at 11 to 12 hours. Run 24, the development build, gave the top SIGNOFF OPEN under the earlier `[frozen]` table, open only on
+that keep. Release 1.3 is not yet recorded from a clean checkout (section Release 1.3 below).
+
+Release 1.4, in work, mends the coefficient handshake across a pixel reset (interface note, section Resets) as a fix
+in metal on release 1.3's spares. Its RTL and bench change is eco/release_1_4.patch, whose new run `test=coef_reset`
+fails on release 1.1's RTL and passes on the mended copy with sign-off's bench, coverage, mutants and faults, and
+flow/coef_reset_eco.tcl makes the fix on a netlist that sign-off's equivalence check accepts (trial 27a). Its layout
+has not been built, since release 1.3's top does not yet exist on this machine (runs/, Coefficient load across a
+pixel reset).
 
 ## Targets
 
@@ -114,11 +121,12 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   trial 21c's views missed the 2 ps bound at the long-wire scan outputs (up to +2.2 ps at the slice, +3.5 ps at the
   top), because a Liberty pin splits a resistive net (runs/, Timing models). The cure makes the slice's view one for
   release 1.1's top, and costs up to 9.0 ps of hold pessimism at `u_slice_0/out_data[9]`.
-- Open in release 1.3 (signoff/pending, 'tool:' rows): sign-off's `[frozen]` keep `clock_tree` counts each spare
-  flop as a change to the clock tree although its clock is tied low, so both levels are SIGNOFF OPEN (run 24), and
-  `signoff run --release` cannot pass while the rows stand. `make check-clock-tree` stands in. Sign-off also counts
-  each new tie net under `nets_rerouted`, so that goal is bounded at the tie nets rather than at 0, and the ECO
-  route's comparison with the released DEF shows that no released net changed.
+- Release 1.3: sign-off's `[frozen]` keep `clock_tree` counts each added flop as a change to the clock tree, so
+  both configurations list the spare flops (`spare_*_DFFHQNx1`) under `except`, and `make check-clock-tree` shows
+  the released trees unchanged. Sign-off also counts each new tie net under `nets_rerouted`, so that goal is bounded
+  at the tie nets rather than at 0, and the ECO route's comparison with the released DEF shows that no released net
+  changed. A clean-checkout `make signoff` of release 1.3 is estimated at 11 to 12 hours on the present machine
+  (run 25: 130 min for release 1.0's slice, against 44 min in run 23), and no such run has completed.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
   checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
@@ -243,12 +251,12 @@ in run 23.
   grid and trials are in runs/ (Spare cells).
 - `signoff/guillemot_slice_release_1_3.toml` and `signoff/guillemot_release_1_3.toml` include the locked limits. Their
   `[frozen]` tables start from the released final DEF of each level and keep ports, pins, pin order, outline,
-  placement and clock tree, with nothing excepted. Their goals bound the cells added at the planned spares and ties
+  placement and clock tree, with the spare flops excepted. Their goals bound the cells added at the planned spares and ties
   (510 and 311) and the cells removed, resized and moved at 0. Sign-off counts each new tie net as rerouted, so
   `nets_rerouted` is bounded at the tie nets (102 and 69), and the ECO route shows that no released net changed.
-- Sign-off's `clock_tree` keep counts every added flop as a change, whatever drives its clock pin, so both levels are
-  OPEN on that item alone (34 and 17 spare flops). The row in signoff/pending starts with 'tool:', and
-  `make check-clock-tree` stands in: the released tree's cells and places, its clock nets with every pin and its
+- Sign-off's `clock_tree` keep counts every added flop as a change, whatever drives its clock pin, so the 34 and 17
+  spare flops are listed under the `[frozen]` table's `except`. `make check-clock-tree` shows that the released
+  tree's cells and places, its clock nets with every pin and its
   sinks are the same at both levels, and no spare pin is on a clock net. It fails on a moved clock buffer and an
   open register clock (`make check-clock-tree-fault`).
 - `make check-spares` reads both final layouts and fails where a planned spare is missing or moved, a spare input is
@@ -261,21 +269,23 @@ in run 23.
   runs both sign-offs, release 1.3's own checks and both boundary checks (`scripts/signoff_1_3.sh`).
 
 Release 1.3, the rows that change, from run 24, the development build of release 1.3 on run 23's layouts of
-releases 1.0 and 1.1. Release 1.3 has no commit of record yet, since it has not been built from a clean checkout.
+releases 1.0 and 1.1, and from run 25, the clean-checkout run that rebuilt release 1.0's slice and release 1.3's
+slice, with every figure that run 24 recorded for them unchanged, and stopped before the top. Release 1.3 has no commit of record yet,
+since no clean-checkout run has completed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off, release 1.3 configuration | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: `[frozen]` `clock_tree` alone (34 spare flops, 'tool:' row) | run 24, e02f80d |
+| slice sign-off, release 1.3 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 34 spare flops excepted from `clock_tree` (run 24, before the `except` entry: OPEN on that keep alone) | run 25, af5a032 |
 | slice `[frozen]` and goals | keeps unchanged; cells added <= 510; none removed, resized or moved; tie nets only rerouted | ports, pins, pin order, outline, placement 0 changes; 510 added, 0 removed, resized or moved; 102 nets rerouted, all of them new tie nets | run 24, e02f80d |
 | cells, function and spare | spares not counted as function | slice 30,646 function cells, 408 spares and 102 tie cells; top 13,513 function cells, 242 spares and 69 tie cells (release 1.1's function cells unchanged) | run 24, e02f80d |
 | spares, slice | about 1% to 2%, every function cell within 30 um | 408 spares in 17 groups, 102 tie cells (1.33% of 30,646 function cells); worst reach 26.2 um | run 24, e02f80d |
 | spares, top | about 1% to 2%, every function cell within 30 um | 242 spares in 35 groups, 69 tie cells (1.79% of 13,513 function cells); worst reach 27.6 um | run 24, e02f80d |
-| top sign-off, release 1.3 configuration | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: `[frozen]` `clock_tree` (17 spare flops, 'tool:' row) and `levels`, which follows the slice's OPEN | run 24, e02f80d |
+| top sign-off, release 1.3 configuration | SIGNOFF PASS | not run with the `except` entry; run 24 before it: SIGNOFF OPEN, 29 checks passed, open on `clock_tree` (17 spare flops) and `levels`, which followed the slice's OPEN | run 24, e02f80d |
 | top `[frozen]` and goals | keeps unchanged; cells added <= 311; none removed, resized or moved; tie nets only rerouted | ports, pins, pin order, outline, placement 0 changes; 311 added, 0 removed, resized or moved; 69 nets rerouted, all of them new tie nets | run 24, e02f80d |
 | released clock trees (`make check-clock-tree`) | unchanged, no spare on a clock net | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 24, e02f80d |
 | spares (`make check-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um | PASS at both levels | run 24, e02f80d |
 | slice and top views against flat (both boundary checks) | <= 2 ps optimistic | +1.0 ps at worst at each level, every pin, mode and corner | rehearsal 24d, e02f80d |
-| one `make signoff` | within 6 h from a clean checkout | not yet run from a clean checkout; 1 h 46 min on run 23's released layouts, whose build took 2 h 34 min in run 23 | rehearsal 24d, e02f80d |
+| one `make signoff` | within 6 h from a clean checkout | not completed: run 25 from a clean checkout was stopped in release 1.0's top layout, with the slice's layout at 130 min (run 23: 44 min) and an estimate of 11 to 12 h in all on the present machine; 1 h 46 min on run 23's released layouts (rehearsal 24d) | run 25, af5a032 |
 | pixel clock 889 ps at SS, hold at FF, slice | slack >= 0 | setup +9.4 ps (release 1.0: +9.8 ps), hold +7.4 ps (unchanged) | run 24, e02f80d |
 | pixel clock 889 ps at SS, hold at FF, top on release 1.3's slice views | slack >= 0 | setup +3.6 ps (release 1.2: +2.1 ps), hold +2.5 ps (+2.8 ps) | run 24, e02f80d |
 | pixel clock, flat over both levels | slack >= 0 | setup +3.6 ps at SS; hold +8.3 ps at SS, +2.5 ps at FF; both modes | flat run of run 24, e02f80d |
@@ -296,6 +306,7 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make handoff         # every hand-off view of both levels in build/handoff, with a file list
     make eco-layout      # release 1.1: the patched sources, the ECO on release 1.0's top, GDS and views
     make handoff RELEASE=1.1     # release 1.1's views in build/release_1_1/handoff
+    make r14-source      # release 1.4: release 1.1's sources with eco/release_1_4.patch on top
     make check-eco-wires # the ECO route's wiring copy, comparison and patch search, seen to fail on broken wiring
     make check-model-boundary    # the slice's timing model against flat timing at the slice pins
     make r12-views               # release 1.2: both levels' characterized views, in build/release_1_2

@@ -20,10 +20,11 @@ ci-eco-function: eco-source
 ci-r14-function: r14-source
 	$(SIGNOFF) run signoff/guillemot_release_1_4.toml --only lock,design,bench -j 4 --out $(CI_DIR)/guillemot_release_1_4
 
-# Release 1.3's configurations, read against the locked limits and the sources they name
+# The configurations of releases 1.3 and 1.4's slice, read against the locked limits and the sources they name
 ci-spare-configs: eco-source
 	$(SIGNOFF) run signoff/guillemot_slice_release_1_3.toml --only lock,design -j 4 --out $(CI_DIR)/guillemot_slice_release_1_3
 	$(SIGNOFF) run signoff/guillemot_release_1_3.toml --only lock,design -j 4 --out $(CI_DIR)/guillemot_release_1_3
+	$(SIGNOFF) run signoff/guillemot_slice_release_1_4.toml --only lock,design -j 4 --out $(CI_DIR)/guillemot_slice_release_1_4
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan LEVEL=slice
@@ -36,13 +37,14 @@ ci-early: ci-flow top-synth
 # SIGN-OFF
 .PHONY: signoff images
 
-# Release 1.3, the newest, is built with what it rests on and signed off at both levels, with its own checks and
-# both boundary checks, in streams side by side (scripts/signoff_1_3.sh). RELEASE=1.0, 1.1 or 1.2 runs every
+# Release 1.4, the newest, is built with what it rests on and signed off at both levels, with its own checks and
+# both boundary checks, in streams side by side (scripts/signoff_1_4.sh); RELEASE=1.3 does the same for release
+# 1.3 (scripts/signoff_1_3.sh). RELEASE=1.0, 1.1 or 1.2 runs every
 # level of those three releases and every check of theirs (scripts/signoff.sh): release 1.1's ECO starts from
 # release 1.0's routed top, and release 1.2 characterizes the released slice behind the nets of release 1.1's
 # top, and that top through the slice's views. Either fails at the end if any step failed; the steps' logs and
 # times are in $(BUILD_DIR)/signoff_run.
-SIGNOFF_SCRIPT = $(if $(filter 1.0 1.1 1.2,$(RELEASE)),scripts/signoff.sh,scripts/signoff_1_3.sh)
+SIGNOFF_SCRIPT = $(if $(filter 1.0 1.1 1.2,$(RELEASE)),scripts/signoff.sh,$(if $(filter 1.3,$(RELEASE)),scripts/signoff_1_3.sh,scripts/signoff_1_4.sh))
 signoff:
 	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD_DIR=$(BUILD_DIR) ECO=$(ECO) ECO_RTL=$(ECO_SOURCE)/rtl $(SIGNOFF_SCRIPT)
 

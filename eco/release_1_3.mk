@@ -150,6 +150,8 @@ $(R13_HANDOFF)/FILES.txt: $(R13_HANDOFF_SDC) $(R13_SLICE)/final.gds $(R13_TOP)/f
 # SPARE CHECK
 # Both levels run, and the target fails if either of them does.
 SPARE_DIR ?= $(BUILD_DIR)/release_1_3
+SPARE_LIST_DIR ?= $(SPARE_DIR)
+SPARE_USED_TOP ?=
 SPARE_REACH ?= 30
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spares
 SPARE_FAULT_DIR = $(SPARE_CHECK_DIR)/fault
@@ -162,26 +164,37 @@ check-spares:
 	for level in slice top; do \
 	  log=$(SPARE_CHECK_DIR)/$$level.log; \
 	  echo "check-spares: scripts/check_spares.tcl, $$level, report in $$log"; \
-	  SPARE_LEVEL=$$level SPARE_ODB=$(SPARE_DIR)/$$level/final.odb SPARE_LIST=$(SPARE_DIR)/$$level/spares.txt \
-	    SPARE_REACH=$(SPARE_REACH) $(CHECK_OPENROAD) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	  used=; [ $$level = top ] && used=$(SPARE_USED_TOP); \
+	  SPARE_LEVEL=$$level SPARE_ODB=$(SPARE_DIR)/$$level/final.odb SPARE_LIST=$(SPARE_LIST_DIR)/$$level/spares.txt \
+	    SPARE_USED=$$used SPARE_REACH=$(SPARE_REACH) $(CHECK_OPENROAD) scripts/check_spares.tcl > $$log 2>&1 || status=1; \
 	  grep -e '^FAIL' -e '^check_spares: ' -e '^\[ERROR' -e '^Error' $$log; \
 	  grep -q "^check_spares: $$level PASS " $$log || status=1; \
 	done; \
 	exit $$status
 
-# The slice copy lacks its first listed spare and has the first input of the second one open.
+# The slice copy lacks its first listed spare and has the first input of the second one open. A list of spares in
+# use that names a tie cell and gives the second spare another cell must fail on both lines.
 check-spares-fault:
 	mkdir -p $(SPARE_FAULT_DIR)
-	ODB_IN=$(SPARE_DIR)/slice/final.odb SPARE_LIST=$(SPARE_DIR)/slice/spares.txt ODB_OUT=$(SPARE_FAULT_DIR)/slice.odb \
+	ODB_IN=$(SPARE_DIR)/slice/final.odb SPARE_LIST=$(SPARE_LIST_DIR)/slice/spares.txt ODB_OUT=$(SPARE_FAULT_DIR)/slice.odb \
 		$(CHECK_OPENROAD) tests/cases/spares_fault.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1
 	grep '^spares_fault: ' $(SPARE_FAULT_DIR)/fault.log
-	if SPARE_LEVEL=slice SPARE_ODB=$(SPARE_FAULT_DIR)/slice.odb SPARE_LIST=$(SPARE_DIR)/slice/spares.txt \
+	if SPARE_LEVEL=slice SPARE_ODB=$(SPARE_FAULT_DIR)/slice.odb SPARE_LIST=$(SPARE_LIST_DIR)/slice/spares.txt \
 	  $(CHECK_OPENROAD) scripts/check_spares.tcl > $(SPARE_FAULT_DIR)/slice.log 2>&1; then \
 	  echo "check_spares passed a missing spare and an open input"; exit 1; fi
 	grep -e '^FAIL' $(SPARE_FAULT_DIR)/slice.log
-	first=$$(awk '$$1 == "spare" { print $$2; exit }' $(SPARE_DIR)/slice/spares.txt); \
-	  second=$$(awk '$$1 == "spare" && ++count == 2 { print $$2; exit }' $(SPARE_DIR)/slice/spares.txt); \
+	first=$$(awk '$$1 == "spare" { print $$2; exit }' $(SPARE_LIST_DIR)/slice/spares.txt); \
+	  second=$$(awk '$$1 == "spare" && ++count == 2 { print $$2; exit }' $(SPARE_LIST_DIR)/slice/spares.txt); \
 	  grep -qx "FAIL missing $$first" $(SPARE_FAULT_DIR)/slice.log && grep -q "^FAIL open input $$second/" $(SPARE_FAULT_DIR)/slice.log
+	tie=$$(awk '$$1 == "tie" { print $$2; exit }' $(SPARE_LIST_DIR)/slice/spares.txt); \
+	  second=$$(awk '$$1 == "spare" && ++count == 2 { print $$2; exit }' $(SPARE_LIST_DIR)/slice/spares.txt); \
+	  printf 'used %s TIELOx1_ASAP7_75t_L spare\nused %s BUFx24_ASAP7_75t_R spare\n' $$tie $$second > $(SPARE_FAULT_DIR)/used.txt; \
+	  if SPARE_LEVEL=slice SPARE_ODB=$(SPARE_DIR)/slice/final.odb SPARE_LIST=$(SPARE_LIST_DIR)/slice/spares.txt \
+	    SPARE_USED=$(SPARE_FAULT_DIR)/used.txt $(CHECK_OPENROAD) scripts/check_spares.tcl > $(SPARE_FAULT_DIR)/used.log 2>&1; then \
+	    echo "check_spares passed a tie cell and a changed cell in the list of spares in use"; exit 1; fi; \
+	  grep -e '^FAIL' $(SPARE_FAULT_DIR)/used.log; \
+	  grep -q "^FAIL used $$tie is in use but is not a planned spare" $(SPARE_FAULT_DIR)/used.log && \
+	  grep -q "^FAIL used $$second is in use as BUFx24_ASAP7_75t_R" $(SPARE_FAULT_DIR)/used.log
 
 # CLOCK TREE
 # Each level's released tree against release 1.3's database: the same tree cells in the same places, the same

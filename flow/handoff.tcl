@@ -265,6 +265,17 @@ if {[info exists ::env(SPARE_LISTS)]} {
   }
 }
 
+# Spares that a fix in metal has taken, from its stage's cell report
+if {[info exists ::env(SPARES_USED)]} {
+  set list $::env(SPARES_USED)
+  set used [llength [regexp -all -inline -line {^used } [read_text $list]]]
+  if {$used == 0} {
+    error "handoff: $list lists no spare in use"
+  }
+  add $top_design.spares_used.txt $list flow/coef_reset_eco.tcl $build_dir/top/patch.log \
+    "top spare cells in use, $used of those in $top_design.spares.txt, each with its cell; their inputs no longer sit on tie nets"
+}
+
 foreach level $levels {
   set design [dict get $designs $level]
   set what [expr {$level eq "slice" ? "slice port budgets" : "top constraints"}]

@@ -70,6 +70,35 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# SPARES IN USE
+# A fix in metal lists the spares that it took, which keep their cell and place while their pins join its nets.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file isfile $::env(SPARE_USED)]} {
+    stop "SPARE_USED names no file ($::env(SPARE_USED))"
+  }
+  set handle [open $::env(SPARE_USED)]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $line]
+    lassign $words kind name master origin
+    if {[llength $words] != 4 || $kind ne "used" || $origin ne "spare" || [dict exists $used $name]} {
+      fail used "$::env(SPARE_USED) line $number not understood or repeated: $line"
+    } elseif {![dict exists $planned $name] || [lindex [dict get $planned $name] 0] ne "spare"} {
+      fail used "$name is in use but is not a planned spare"
+    } elseif {[lindex [dict get $planned $name] 1] ne $master} {
+      fail used "$name is in use as $master, planned as [lindex [dict get $planned $name] 1]"
+    } else {
+      dict set used $name $master
+    }
+  }
+  close $handle
+  puts "check_spares: [dict size $used] spares in use, from $::env(SPARE_USED)"
+}
+
 set spare_count 0
 set tie_count 0
 dict for {name item} $planned {
@@ -135,7 +164,7 @@ set inputs 0
 set outputs 0
 dict for {name inst} $found {
   lassign [dict get $planned $name] kind master group
-  if {$kind ne "spare"} continue
+  if {$kind ne "spare" || [dict exists $used $name]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin $name/[[$iterm getMTerm] getName]
@@ -262,8 +291,8 @@ dict for {name inst} $found {
   }
 }
 set share [expr {$function > 0 ? 100.0 * $spare_count / $function : 0.0}]
-set counts [format "%d groups, %d spares, %d ties, %d function cells, spares %.2f%% of function cells" \
-  [dict size $groups] $spare_count $tie_count $function $share]
+set counts [format "%d groups, %d spares (%d in use), %d ties, %d function cells, spares %.2f%% of function cells" \
+  [dict size $groups] $spare_count [dict size $used] $tie_count $function $share]
 puts "check_spares: $counts"
 set by_cell {}
 foreach master [lsort [dict keys $masters]] {

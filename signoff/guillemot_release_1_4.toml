@@ -5,7 +5,7 @@ patience = 6
 
 [vars]
 stage = "final"
-slice_views = "build/release_1_3/views/slice"
+slice_views = "build/release_1_4/views/slice"
 
 [files]
 synth = "build/release_1_4/top/synth.v"

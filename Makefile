@@ -205,14 +205,16 @@ HANDOFF_SDC_DEPS = $(call stamps,flow/handoff_sdc.tcl $(wildcard constraints/*.t
 
 .PHONY: handoff handoff-sdc flat-netlist
 # RELEASE=1.1 builds the views of release 1.1, whose top is the ECO of release 1.0's, RELEASE=1.2 those of
-# release 1.2, whose timing views are characterized on release 1.1's layouts, and RELEASE=1.3 those of release
-# 1.3, whose layouts hold spare cells.
+# release 1.2, whose timing views are characterized on release 1.1's layouts, RELEASE=1.3 those of release 1.3,
+# whose layouts hold spare cells, and RELEASE=1.4 those of release 1.4, whose top uses three of them.
 ifeq ($(RELEASE),1.1)
 handoff: eco-handoff
 else ifeq ($(RELEASE),1.2)
 handoff: r12-handoff
 else ifeq ($(RELEASE),1.3)
 handoff: r13-handoff
+else ifeq ($(RELEASE),1.4)
+handoff: r14-handoff
 else
 handoff: $(HANDOFF)/FILES.txt
 endif

@@ -320,15 +320,20 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
     make check-spares check-clock-tree   # release 1.3's spares and the released clock trees, on the final layouts
     make check-spares-fault check-clock-tree-fault   # both seen to fail on a broken layout
     make handoff RELEASE=1.3     # release 1.3's views and spare lists in build/release_1_3/handoff
-    make signoff         # release 1.3 with what it rests on, its sign-off and checks
+    make r14-top r14-views       # release 1.4: the fix in metal on release 1.3's top, GDS, stock and characterized views
+    make r14-spares      # release 1.4's spares, with the top's spares in use, and the clock trees against release 1.3's
+    make handoff RELEASE=1.4     # release 1.4's views, spare lists and spares in use in build/release_1_4/handoff
+    make signoff         # release 1.4 with what it rests on, its sign-off and checks
+    make signoff RELEASE=1.3     # release 1.3 with what it rests on, its sign-off and checks
     make signoff RELEASE=1.2     # releases 1.0, 1.1 and 1.2, each level signed off, with their own checks
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the top, the bench on the slice,
 `--only lock,design,bench` of release 1.1 on the patched copy, the slice flow through global placement with the
 floorplan check, `--only lock,design` of release 1.3's two configurations, and `signoff run --early` on both
-levels. `make signoff` builds release 1.3 on release 1.0's layouts and release 1.1's ECO, and runs `signoff run` on
-release 1.3's slice and top, with `make check-spares`, `make check-clock-tree`, their fault targets, the project's
-own checks on release 1.3's layouts and both boundary checks on its views. `make signoff RELEASE=1.2` builds the
+levels. `make signoff` builds release 1.4 on release 1.0's layouts, release 1.1's ECO and release 1.3's spares, and
+runs `signoff run` on release 1.4's slice and top, with `make r14-spares` (the spare and clock tree checks), their
+fault targets, the project's own checks on release 1.4's layouts and both boundary checks on its views.
+`make signoff RELEASE=1.3` does the same for release 1.3. `make signoff RELEASE=1.2` builds the
 three earlier releases and runs `signoff run` on the slice, the top, release 1.1's top and release 1.2's top, with
 the project's own checks: on
 releases 1.0 and 1.1 the floorplan and scan targets, a four-state simulation in Icarus, the other targets that

@@ -81,3 +81,16 @@ guillemot_slice-release_1_3,setup_slack_ns,0.009399
 guillemot_slice-release_1_3,synth_cells,25513
 guillemot_slice-release_1_3,timed_endpoints,15768
 guillemot_slice-release_1_3,wire_length_um,154744
+guillemot_slice-release_1_4,bench_gpixel_per_s,2.2419
+guillemot_slice-release_1_4,cell_area_um2,4198.53
+guillemot_slice-release_1_4,core_area_um2,17246.9
+guillemot_slice-release_1_4,die_area_um2,17818.9
+guillemot_slice-release_1_4,excepted_endpoints,0
+guillemot_slice-release_1_4,exceptions,4
+guillemot_slice-release_1_4,hold_slack_ns,0.007424
+guillemot_slice-release_1_4,period_ns,0.889
+guillemot_slice-release_1_4,power_mw,50.5204
+guillemot_slice-release_1_4,setup_slack_ns,0.009399
+guillemot_slice-release_1_4,synth_cells,25513
+guillemot_slice-release_1_4,timed_endpoints,15768
+guillemot_slice-release_1_4,wire_length_um,154744

@@ -3,8 +3,9 @@
 #   take       = request_sync && !acknowledge && guard_done      (guard_done in the place of awake)
 #   acknowledge <= pixel_reset_n && request_sync                 (awake no longer holds it back)
 #   coef_idle  = !request_sync && !acknowledge && guard_done
-# The fix is made in metal with spare cells. Every input pin of the take cones (the lane registers and coef_write)
-# that reads awake moves to a spare buffer driven by the status transfer's guard_done, the acknowledge cone's awake
+# The fix is made in metal with spare cells. Every input pin of a logic cell in the take cones (the lane registers
+# and coef_write) that reads awake, straight or through repair's buffers, moves to a spare buffer driven by the
+# status transfer's guard_done, the acknowledge cone's awake
 # pin moves to the pixel reset that the same gate already reads, and a spare AO21 puts guard_done into coef_idle
 # ahead of its loads. Nets whose pins change lose their wires and are routed with every other wire held
 # (flow/eco_route.tcl).
@@ -97,9 +98,12 @@ proc cone_pins {register} {
   return $pins
 }
 
+# Only the pins of logic cells move. A buffer that repair put on the signal can also feed logic outside the cones,
+# so its input stays where it is, and it keeps the loads that do not move.
 proc pins_from {pins root} {
   set found {}
   foreach iterm $pins {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     if {[root_of [$iterm getNet]] eq $root} {
       lappend found $iterm
     }

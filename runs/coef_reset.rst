@@ -288,6 +288,30 @@ The same check on release 1.1's netlist without the change fails, which shows th
 Not run: the script on release 1.3's routed top, the choice of spares, the held-wiring route of the changed nets,
 and every check of the layout.
 
+The cone search on a routed top (probe 29a)
+--------------------------------------------
+
+While run 29 built the layouts, the script's cone search (everything before the choice of spares) was run on
+release 1.0's routed top of that run (`top/eco.odb`, whose coefficient transfer is release 1.1's), in a scratch
+folder. Repair had put three buffers in a chain on `awake` there, and the search counted their inputs as pins on
+`awake`:
+
+::
+
+    Coefficient ECO: 43 take registers, 47 pins on awake in their cones, 3 in the acknowledge cone
+    [ERROR FLW-0093] Coefficient ECO: 43 take registers and one awake pin in the acknowledge cone expected
+
+The last buffer of the chain also drives an AND3 outside the cones, and moving the first buffer's input would
+have taken the whole chain off `awake`, that AND3 with it, so the change would have reached logic that release 1.4
+keeps. The script now moves
+only the pins of logic cells and leaves each buffer with the loads that stay. On the same database:
+
+::
+
+    Coefficient ECO: 43 take registers, 44 pins on awake in their cones, 1 in the acknowledge cone
+
+the 44 pins being the 43 AND4 inputs and the shared NAND3 of trial 27a, and the one the OA211's A2.
+
 Not checked
 -----------
 

@@ -312,6 +312,21 @@ only the pins of logic cells and leaves each buffer with the loads that stay. On
 
 the 44 pins being the 43 AND4 inputs and the shared NAND3 of trial 27a, and the one the OA211's A2.
 
+Once run 29 had routed release 1.1's top, the script as committed ran on a copy of that top's final database with
+trial 27a's stand-ins (a new buffer, AO21 and tie cell in the place of spares, made by a scratch copy of the
+script whose only changes are the procedures that pick a spare and free its pin), and sign-off's equivalence check
+compared the result with release 1.4's synthesized netlist (`-D stage=trial`, the release 1.0 slice's views):
+
+::
+
+    Coefficient ECO: 43 take registers, 44 pins on awake in their cones, 1 in the acknowledge cone
+    Coefficient ECO: spares used: spare_trial_0 spare_trial_1; 7 nets to route
+    PASS  equiv        6 of 6 items passed, 31 s
+
+The seven nets are `guard_done`, its copy for the take cones, `coef_idle` and the handshake's idle term, the two
+buffered copies of `awake` that lost pins, and the pixel reset copy that gained the OA211's A2. On release 1.3's
+top the spares' tie nets come on top.
+
 Not checked
 -----------
 

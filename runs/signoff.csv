@@ -55,6 +55,20 @@ guillemot-release_1_3,setup_slack_ns,0.003584
 guillemot-release_1_3,synth_cells,10497
 guillemot-release_1_3,timed_endpoints,12616
 guillemot-release_1_3,wire_length_um,236504
+guillemot-release_1_4,bench_gpixel_per_s,2.2419
+guillemot-release_1_4,cell_area_um2,1929.78
+guillemot-release_1_4,core_area_um2,171955
+guillemot-release_1_4,die_area_um2,173861
+guillemot-release_1_4,excepted_endpoints,2296
+guillemot-release_1_4,exceptions,14
+guillemot-release_1_4,hold_slack_ns,0.003672
+guillemot-release_1_4,max_delays_ns,10.889
+guillemot-release_1_4,period_ns,0.889
+guillemot-release_1_4,power_mw,408.651
+guillemot-release_1_4,setup_slack_ns,0.004324
+guillemot-release_1_4,synth_cells,10497
+guillemot-release_1_4,timed_endpoints,12616
+guillemot-release_1_4,wire_length_um,236572
 guillemot_slice,bench_gpixel_per_s,2.2419
 guillemot_slice,cell_area_um2,4147.72
 guillemot_slice,core_area_um2,17246.9

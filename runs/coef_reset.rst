@@ -312,7 +312,7 @@ only the pins of logic cells and leaves each buffer with the loads that stay. On
 
 the 44 pins being the 43 AND4 inputs and the shared NAND3 of trial 27a, and the one the OA211's A2.
 
-Once run 29 had routed release 1.1's top, the script as committed ran on a copy of that top's final database with
+Once run 29 had routed release 1.1's top (probe 29b), the script as committed ran on a copy of that top's final database with
 trial 27a's stand-ins (a new buffer, AO21 and tie cell in the place of spares, made by a scratch copy of the
 script whose only changes are the procedures that pick a spare and free its pin), and sign-off's equivalence check
 compared the result with release 1.4's synthesized netlist (`-D stage=trial`, the release 1.0 slice's views):
@@ -327,12 +327,54 @@ The seven nets are `guard_done`, its copy for the take cones, `coef_idle` and th
 buffered copies of `awake` that lost pins, and the pixel reset copy that gained the OA211's A2. On release 1.3's
 top the spares' tie nets come on top.
 
+The fix on release 1.3's top (run 29)
+-------------------------------------
+
+Run 29 built release 1.3's top and made the fix on it (`make r14-top`, 20 minutes on eight threads, with the GDS
+and the stock views). The script took the nearest free BUFx2 and AO21 of group 24 and left 9 nets to route; the held
+route routed them in one round, and the router patched no held net:
+
+::
+
+    Coefficient ECO: 43 take registers, 44 pins on awake in their cones, 1 in the acknowledge cone
+    Coefficient ECO: spares used: spare_g24_02_BUFx2 spare_g24_08_AO21x1; 9 nets to route
+    ECO route, round 1: 9 nets routed; the router's report lists 0 violations on this stage's nets and 25 among released nets
+    ECO route: 9 nets routed, rounds: 1; every other net's wiring unchanged
+
+The two nets beyond trial 27a's seven are the tie nets that the two spares' inputs left. The stage admits
+violations in the router's report only where they touch no net of the stage and no new cell; the 25 were not read
+one by one here (in releases 1.1 and 1.3 such entries were the released clock nets against their non-default
+spacing, which sign-off holds to the LEF's), and sign-off's routing check passes. Sign-off's
+checks of the result, in folders of their own (runs/release_1_4_run29.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - `[frozen]` from release 1.3's final DEF
+     - PASS, 7 of 7 keeps
+   * - goals
+     - 0 cells added, removed, resized or moved; 9 nets rerouted (at most 15)
+   * - equivalence with release 1.4's RTL, crossings, structure, size
+     - PASS (6, 8, 7 and 2 items), on release 1.3's stock slice views
+   * - LVS, routing, placement
+     - PASS (7, 6 and 4 items)
+   * - timing on release 1.4's characterized slice views
+     - setup +4.3 ps at SS, hold +3.7 ps at FF (release 1.3: +3.6 and +2.5 ps), 39 slack items
+   * - bench, power, electrical, clocks and the constraint checks
+     - PASS; 2.2419 Gpixel/s and 408.65 mW, as release 1.3
+
+The flow's own final report reads setup +11.2 ps, hold +8.3 ps at SS and +3.3 ps at FF, on the slice's stock
+views.
+
 Not checked
 -----------
 
-- Lock, design, bench, coverage, mutants and faults ran on release 1.4, and equivalence on the netlist of trial
-  27a. Gatesim and crossings need the layout, which does not exist yet, since the ECO has not run on a routed top,
-  and the configuration has no `[frozen]` table or goals.
+- Before run 29, lock, design, bench, coverage, mutants and faults ran on release 1.4's sources, and equivalence on
+  the netlists of trial 27a and probe 29b. On run 29's layout the checks in the table above ran; gatesim, drc, IR
+  drop, the faults and the whole sign-off of the top, the flat run and the boundary checks were still running in
+  run 29's own steps when this record was written.
 - The 10 ns margin for a write accepted during the reset is argued above and swept at one pair of clocks only.
 - After a pixel reset `STATUS.locked` stays high about 32 `clk_pix` cycles longer, and with enable set the scaler
   arms again that much later (interface note, section Resets). The bench checks neither figure, and the other eleven

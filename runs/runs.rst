@@ -462,6 +462,19 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - none
      - not kept
      - this table only; no report was kept
+   * - 29
+     - release 1.4 from a clean checkout at 31fe211 (one `make signoff`; moved to eaf4939 before release 1.4's top
+       step)
+     - every layout that release 1.4 rests on, release 1.4's top with the metal fix, GDS and views (4 h 55 min);
+       slice sign-off SIGNOFF PASS with its first record row; the top's sign-off checks run with `--only`
+     - 13,755 (release 1.4's top, spares and ties counted)
+     - 1,929.8 (top; sign-off)
+     - +4.3 (top; sign-off, release 1.4's slice views)
+     - 0.0
+     - +3.7 (top; FF, sign-off)
+     - none
+     - routing PASS (sign-off); drc in the full run
+     - runs/release_1_4_run29.txt; Coefficient load across a pixel reset
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every
 later run is at `VTAPS` = 3.

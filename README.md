@@ -35,16 +35,21 @@ and 27.6 um at the top). It is an ECO on release 1.0's routed slice and release 
 spares, their tie cells and tie nets and reroutes no released net. Sign-off's `[frozen]` keep `clock_tree` counts every added
 flop as a change, so both configurations list the spare flops under `except`, and `make check-clock-tree` shows the
 released trees unchanged. Run 25, `make signoff` from a clean checkout at af5a032, gave the slice SIGNOFF PASS
-(30 checks) and was stopped before the top was built, because on the present machine the whole run is estimated
-at 11 to 12 hours. Run 24, the development build, gave the top SIGNOFF OPEN under the earlier `[frozen]` table, open only on
-that keep. Release 1.3 is not yet recorded from a clean checkout (section Release 1.3 below).
+(30 checks) and was stopped before the top was built, on a machine that took 2 to 3 times as long as run 23's for
+each step. Run 24, the development build, gave the top SIGNOFF OPEN under the earlier `[frozen]` table, open only on
+that keep. Run 29, release 1.4's clean-checkout run, built release 1.3's slice and top again as the base of release
+1.4, but did not run release 1.3's top sign-off, so release 1.3 is not yet recorded from a clean checkout (section
+Release 1.3 below).
 
-Release 1.4, in work, mends the coefficient handshake across a pixel reset (interface note, section Resets) as a fix
-in metal on release 1.3's spares. Its RTL and bench change is eco/release_1_4.patch, whose new run `test=coef_reset`
-fails on release 1.1's RTL and passes on the mended copy with sign-off's bench, coverage, mutants and faults, and
-flow/coef_reset_eco.tcl makes the fix on a netlist that sign-off's equivalence check accepts (trial 27a). Its layout
-has not been built, since release 1.3's top does not yet exist on this machine (runs/, Coefficient load across a
-pixel reset).
+Release 1.4 mends the coefficient handshake across a pixel reset (interface note, section Resets) as a fix in
+metal on two of release 1.3's spares at the top; the slice is release 1.3's. Run 29, `make signoff` from a clean
+checkout with `build/` empty, built every layout that it rests on and release 1.4's own in 4 h 55 min on the present
+machine. Its sign-off of the slice failed only on the missing first row of runs/signoff.csv for the new
+configuration's name; with that row written (`--record`) the slice gives SIGNOFF PASS (29 checks). At the top, the
+fix adds, removes, resizes and moves no cell, reroutes 9 nets (goal: at most 15), keeps every `[frozen]` item and
+passes the equivalence, crossing, routing, LVS, timing, power and bench checks of sign-off. The full sign-off of the
+top and the flat run are listed under Release 1.4 below as they stand (section Release 1.4 below, and runs/,
+Coefficient load across a pixel reset).
 
 ## Targets
 
@@ -125,8 +130,10 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   both configurations list the spare flops (`spare_*_DFFHQNx1`) under `except`, and `make check-clock-tree` shows
   the released trees unchanged. Sign-off also counts each new tie net under `nets_rerouted`, so that goal is bounded
   at the tie nets rather than at 0, and the ECO route's comparison with the released DEF shows that no released net
-  changed. A clean-checkout `make signoff` of release 1.3 is estimated at 11 to 12 hours on the present machine
-  (run 25: 130 min for release 1.0's slice, against 44 min in run 23), and no such run has completed.
+  changed. No clean-checkout `make signoff` of release 1.3 has completed: run 25 was stopped on a slower machine (130 min
+  for release 1.0's slice, against 44 min in run 23), and run 28 ended with its session. Run 29 built release 1.3's
+  layouts as release 1.4's base (release 1.0's slice 62 min, its top 106 min, release 1.1's ECO 50 min, release
+  1.3's slice 21 min and top 18 min) without release 1.3's top sign-off.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
   checkout, byte for byte the same layout). The copied read multiplexer of the first plan overflowed the spine (runs 17a to
   17d); a read patch at the released cones' ends routes with every other wire held, in rounds that route again any
@@ -293,6 +300,58 @@ since no clean-checkout run has completed.
 | skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 24, e02f80d |
 | SLVT share, spares counted | <= 32% of cells | slice 6.5% (2,025 of 31,054), top 3.8% (517 of 13,755), block 6.4% | run 24, e02f80d |
 | power, workload | | slice 50.52 mW (50.52), block 408.65 mW (408.65) | run 24, e02f80d |
+
+## Release 1.4
+
+Release 1.4 mends the coefficient handshake across a pixel reset. A coefficient lane in flight when `rst_pix_n`
+falls is written before the reset or lost, never after it and never twice, and a `COEF_DATA` write that is accepted
+after the fall, before `STATUS.locked` shows the reset, is lost as well, so the reload that the interface note gives
+(section Resets) leaves the table that software wrote. It is a fix in metal on release 1.3's routed top with two of
+its spares; the slices are release 1.3's, unchanged. `rtl/` and `tb/` stay locked, and the skew inside a slice stays
+listed as it is. Releases 1.0 to 1.3 build as before (`make signoff RELEASE=1.3`, or 1.2).
+
+- eco/release_1_4.patch, applied after release 1.1's patch to a copy of the sources (`make r14-source`): for 32
+  `clk_pix` cycles after a pixel reset ends (the status transfer's guard, `guard_done`) the pixel side of the
+  coefficient transfer acknowledges every request and writes none, and it reports itself busy, so `STATUS.locked`
+  stays high until then. No flop is added. The bench gains `test=coef_reset`, which sweeps the reset over the
+  transfer of lane 0, 1 or 2 and checks the whole table through the output. It fails on release 1.1's RTL (`flat red
+  600 came out as 525`) and passes on the mended copy, and a fault patch for each changed line fails it.
+- flow/coef_reset_eco.tcl makes the change on release 1.3's routed top: the 44 logic pins on `awake` in the cones of
+  the 43 take registers move to a spare BUFx2 driven by `guard_done`, the acknowledge gate's `awake` pin moves to the
+  pixel reset that it already reads, and a spare AO21 puts `guard_done` into `coef_idle`. The 9 nets whose pins
+  changed are routed with every other wire held (flow/eco_route.tcl), here in one round.
+- signoff/guillemot_slice_release_1_4.toml signs off release 1.3's slice under release 1.4's name, with goals of no
+  change. signoff/guillemot_release_1_4.toml includes the locked limits; its `[frozen]` table starts from release
+  1.3's final top DEF and keeps ports, pins, pin order, outline, placement, clock tree and base layers, its goals
+  allow no cell added, removed, resized or moved and at most 15 nets rerouted, and it lists the four fault patches
+  with release 1.1's eight.
+- The slice's views are characterized behind the nets of release 1.4's top and the top's through them.
+  `make r14-spares` checks both levels' spares with the top's two in use and the clock trees against release
+  1.3's, and `make handoff RELEASE=1.4` adds the list of spares in use (`guillemot.spares_used.txt`).
+- `make signoff` builds release 1.4 with everything it rests on and runs both sign-offs, release 1.4's own checks
+  and both boundary checks (`scripts/signoff_1_4.sh`).
+
+Release 1.4, the rows that change, from run 29: `make signoff` from a clean checkout at 31fe211 with `build/` empty.
+Before its release 1.4 top step the checkout moved to eaf4939, whose only change to an input of the build is the
+metal fix's cone search (runs/, Coefficient load across a pixel reset, probe 29a); every earlier step's inputs are
+the same at both commits. Rows marked `--only` come from sign-off runs of some checks on run 29's build, each in a
+folder of its own; the full sign-off of the top and the flat run had not ended when these rows were written.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| `test=coef_reset` | fails on release 1.1's RTL, passes on release 1.4's | FAIL on release 1.1's (`flat red 600 came out as 525`), and the four faults of the changed lines each fail it (the record's bench runs, ee5d4f4); PASS on release 1.4's, in sign-off's bench of 16 items | ee5d4f4; run 29, `--only` |
+| slice sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` writing the configuration's first row; run 29's own step: 29 checks passed, failed only `record`, which had no row | run 29, 31fe211 |
+| top `[frozen]` and goals | keeps unchanged; no cell added, removed, resized or moved; <= 15 nets rerouted | 7 of 7 keeps; 0 added, removed, resized and moved; 9 nets rerouted | run 29, `--only` |
+| top equivalence with release 1.4's RTL, crossings, LVS, routing | PASS | PASS each (6, 8, 7 and 6 items) | run 29, `--only` |
+| pixel clock 889 ps at SS, hold at FF, top on release 1.4's slice views | slack >= 0 | setup +4.3 ps (release 1.3: +3.6 ps), hold +3.7 ps (+2.5 ps) | run 29, `--only` with `--record` |
+| power, workload; throughput | | block 408.65 mW (408.65); 2.2419 Gpixel/s | run 29, `--only` with `--record` |
+| spares (`make r14-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um; spares in use as planned | PASS at both levels: slice 408 spares, none in use; top 242 spares, 2 in use (`spare_g24_02_BUFx2`, `spare_g24_08_AO21x1`); reach 26.2 and 27.6 um | run 29, eaf4939 |
+| released clock trees (`make r14-spares`) | unchanged against release 1.3 | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 29, eaf4939 |
+| top sign-off, release 1.4 configuration | SIGNOFF PASS | not ended when written | run 29 |
+| pixel clock, flat over both levels; views against flat | slack >= 0; <= 2 ps optimistic | not ended when written | run 29 |
+| one `make signoff` | within 6 h from a clean checkout | layouts and views in 4 h 55 min (14:34 to 19:29); sign-offs and checks not ended when written | run 29 |
+
+![Release 1.4's top from its GDS, with each spare group's 30 um reach drawn; the fix uses two spares of group 24 and changes 9 nets, so at this scale it looks as release 1.3's does (run 29)](runs/images/top_release_1_4_run29.png)
 
 ## Using it
 

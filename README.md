@@ -46,10 +46,10 @@ metal on two of release 1.3's spares at the top; the slice is release 1.3's. Run
 checkout with `build/` empty, built every layout that it rests on and release 1.4's own in 4 h 55 min on the present
 machine. Its sign-off of the slice failed only on the missing first row of runs/signoff.csv for the new
 configuration's name; with that row written (`--record`) the slice gives SIGNOFF PASS (29 checks). At the top, the
-fix adds, removes, resizes and moves no cell, reroutes 9 nets (goal: at most 15), keeps every `[frozen]` item and
-passes the equivalence, crossing, routing, LVS, timing, power and bench checks of sign-off. The full sign-off of the
-top and the flat run are listed under Release 1.4 below as they stand (section Release 1.4 below, and runs/,
-Coefficient load across a pixel reset).
+fix adds, removes, resizes and moves no cell and reroutes 9 nets (goal: at most 15), and every check of the top's
+sign-off that had ended passed, but `levels`, which read the slice's first verdict. The flat run over both levels
+fails, as in releases 1.0 to 1.3, only on the skew inside a slice. Release 1.4 has no commit of record yet (section
+Release 1.4 below, and runs/, Coefficient load across a pixel reset).
 
 ## Targets
 
@@ -347,9 +347,13 @@ folder of its own; the full sign-off of the top and the flat run had not ended w
 | power, workload; throughput | | block 408.65 mW (408.65); 2.2419 Gpixel/s | run 29, `--only` with `--record` |
 | spares (`make r14-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um; spares in use as planned | PASS at both levels: slice 408 spares, none in use; top 242 spares, 2 in use (`spare_g24_02_BUFx2`, `spare_g24_08_AO21x1`); reach 26.2 and 27.6 um | run 29, eaf4939 |
 | released clock trees (`make r14-spares`) | unchanged against release 1.3 | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 29, eaf4939 |
-| top sign-off, release 1.4 configuration | SIGNOFF PASS | not ended when written | run 29 |
-| pixel clock, flat over both levels; views against flat | slack >= 0; <= 2 ps optimistic | not ended when written | run 29 |
-| one `make signoff` | within 6 h from a clean checkout | layouts and views in 4 h 55 min (14:34 to 19:29); sign-offs and checks not ended when written | run 29 |
+| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: every check that had ended passed (drc, gatesim, mutants, coverage, IR drop and goals among them) but `levels`, which read the FAIL of run 29's first slice step, the one without its record row; faults and record had not ended when written, and the slice and top are being signed off again on the same build | run 29, eaf4939 |
+| pixel clock, flat over both levels | slack >= 0 | setup +4.3 ps at SS; hold +8.3 ps at SS, +3.7 ps at FF; shift mode met | flat run of run 29, eaf4939 |
+| insertion delay and skew, both levels | <= 595 ps, <= 100 ps | 581.3 ps; pixel clock 82.6 ps at SS, 79.1 ps at FF; APB clock 55.1 and 59.8 ps | flat run of run 29, eaf4939 |
+| skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 29, eaf4939 |
+| project's own checks on release 1.4's layouts | pass | floorplan and scan targets, SLVT (slice 6.5%, top 3.8%, block 6.4%), utilization, four-state simulation and the scan shift through all 36 chains pass | run 29, eaf4939 |
+| views against flat (both boundary checks) | <= 2 ps optimistic | not ended when written | run 29 |
+| one `make signoff` | within 6 h from a clean checkout | layouts and views in 4 h 55 min (14:34 to 19:29); the top's sign-off took a further 50 min and more, and the boundary checks had not ended when written | run 29 |
 
 ![Release 1.4's top from its GDS, with each spare group's 30 um reach drawn; the fix uses two spares of group 24 and changes 9 nets, so at this scale it looks as release 1.3's does (run 29)](runs/images/top_release_1_4_run29.png)
 

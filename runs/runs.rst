@@ -465,15 +465,17 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
    * - 29
      - release 1.4 from a clean checkout at 31fe211 (one `make signoff`; moved to eaf4939 before release 1.4's top
        step)
-     - every layout that release 1.4 rests on, release 1.4's top with the metal fix, GDS and views (4 h 55 min);
-       slice sign-off SIGNOFF PASS with its first record row; the top's sign-off checks run with `--only`
+     - every layout that release 1.4 rests on, release 1.4's top with the metal fix, GDS and views (4 h 55 min),
+       both sign-offs, the own checks, the flat run and both boundary checks (6 h 14 min, exit status 2); the
+       slice SIGNOFF PASS once its first record row was written, the top 31 checks passed and `levels` failed
+       after the slice's first verdict; flat timing fails only on the listed skew inside a slice
      - 13,755 (release 1.4's top, spares and ties counted)
      - 1,929.8 (top; sign-off)
      - +4.3 (top; sign-off, release 1.4's slice views)
      - 0.0
      - +3.7 (top; FF, sign-off)
      - none
-     - routing PASS (sign-off); drc in the full run
+     - 0 (sign-off's drc and routing)
      - runs/release_1_4_run29.txt; Coefficient load across a pixel reset
 
 Run 1 is the trial synthesis's `VTAPS` = 4 netlist, kept for comparison (Trial synthesis and the tap count). Every

@@ -340,20 +340,20 @@ folder of its own; the full sign-off of the top and the flat run had not ended w
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | `test=coef_reset` | fails on release 1.1's RTL, passes on release 1.4's | FAIL on release 1.1's (`flat red 600 came out as 525`), and the four faults of the changed lines each fail it (the record's bench runs, ee5d4f4); PASS on release 1.4's, in sign-off's bench of 16 items | ee5d4f4; run 29, `--only` |
-| slice sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` writing the configuration's first row; run 29's own step: 29 checks passed, failed only `record`, which had no row | run 29, 31fe211 |
+| slice sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on run 29's build once the configuration's first row of runs/signoff.csv had been written with `--record`; run 29's own step: 29 checks passed, failed only `record`, which had no row | run 29, 83d7bd4 |
 | top `[frozen]` and goals | keeps unchanged; no cell added, removed, resized or moved; <= 15 nets rerouted | 7 of 7 keeps; 0 added, removed, resized and moved; 9 nets rerouted | run 29, `--only` |
 | top equivalence with release 1.4's RTL, crossings, LVS, routing | PASS | PASS each (6, 8, 7 and 6 items) | run 29, `--only` |
 | pixel clock 889 ps at SS, hold at FF, top on release 1.4's slice views | slack >= 0 | setup +4.3 ps (release 1.3: +3.6 ps), hold +3.7 ps (+2.5 ps) | run 29, `--only` with `--record` |
 | power, workload; throughput | | block 408.65 mW (408.65); 2.2419 Gpixel/s | run 29, `--only` with `--record` |
 | spares (`make r14-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um; spares in use as planned | PASS at both levels: slice 408 spares, none in use; top 242 spares, 2 in use (`spare_g24_02_BUFx2`, `spare_g24_08_AO21x1`); reach 26.2 and 27.6 um | run 29, eaf4939 |
 | released clock trees (`make r14-spares`) | unchanged against release 1.3 | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 29, eaf4939 |
-| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: every check that had ended passed (drc, gatesim, mutants, coverage, IR drop and goals among them) but `levels`, which read the FAIL of run 29's first slice step, the one without its record row; faults and record had not ended when written, and the slice and top are being signed off again on the same build | run 29, eaf4939 |
+| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: 31 checks passed (drc, gatesim, mutants, coverage, faults 12 of 12, IR drop, goals and record among them), failed only `levels`, which read the FAIL of run 29's first slice step, the one without its record row; the top is being signed off again on the same build | run 29, 83d7bd4 |
 | pixel clock, flat over both levels | slack >= 0 | setup +4.3 ps at SS; hold +8.3 ps at SS, +3.7 ps at FF; shift mode met | flat run of run 29, eaf4939 |
 | insertion delay and skew, both levels | <= 595 ps, <= 100 ps | 581.3 ps; pixel clock 82.6 ps at SS, 79.1 ps at FF; APB clock 55.1 and 59.8 ps | flat run of run 29, eaf4939 |
 | skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 29, eaf4939 |
 | project's own checks on release 1.4's layouts | pass | floorplan and scan targets, SLVT (slice 6.5%, top 3.8%, block 6.4%), utilization, four-state simulation and the scan shift through all 36 chains pass | run 29, eaf4939 |
-| views against flat (both boundary checks) | <= 2 ps optimistic | not ended when written | run 29 |
-| one `make signoff` | within 6 h from a clean checkout | layouts and views in 4 h 55 min (14:34 to 19:29); the top's sign-off took a further 50 min and more, and the boundary checks had not ended when written | run 29 |
+| slice and top views against flat (both boundary checks) | <= 2 ps optimistic | +1.0 ps at worst at each level, every pin, port, mode and corner; outputs up to 9.0 ps pessimistic | run 29, eaf4939 |
+| one `make signoff` | within 6 h from a clean checkout | 6 h 14 min, exit status 2 (layouts and views 4 h 55 min); failing steps: the slice's sign-off on its missing record row, the top's on `levels` after it, and the own checks on the listed skew inside a slice | run 29 |
 
 ![Release 1.4's top from its GDS, with each spare group's 30 um reach drawn; the fix uses two spares of group 24 and changes 9 nets, so at this scale it looks as release 1.3's does (run 29)](runs/images/top_release_1_4_run29.png)
 

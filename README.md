@@ -335,19 +335,20 @@ Release 1.4, the rows that change, from run 29: `make signoff` from a clean chec
 Before its release 1.4 top step the checkout moved to eaf4939, whose only change to an input of the build is the
 metal fix's cone search (runs/, Coefficient load across a pixel reset, probe 29a); every earlier step's inputs are
 the same at both commits. Rows marked `--only` come from sign-off runs of some checks on run 29's build, each in a
-folder of its own; the full sign-off of the top and the flat run had not ended when these rows were written.
+folder of its own, and the sign-offs run again on that build after the run were run at 1af80ad, which differs from
+eaf4939 only in runs/ and this file.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | `test=coef_reset` | fails on release 1.1's RTL, passes on release 1.4's | FAIL on release 1.1's (`flat red 600 came out as 525`), and the four faults of the changed lines each fail it (the record's bench runs, ee5d4f4); PASS on release 1.4's, in sign-off's bench of 16 items | ee5d4f4; run 29, `--only` |
-| slice sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on run 29's build once the configuration's first row of runs/signoff.csv had been written with `--record`; run 29's own step: 29 checks passed, failed only `record`, which had no row | run 29, 83d7bd4 |
+| slice sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on run 29's build once the configuration's first row of runs/signoff.csv had been written with `--record`; run 29's own step: 29 checks passed, failed only `record`, which had no row | run 29, 1af80ad |
 | top `[frozen]` and goals | keeps unchanged; no cell added, removed, resized or moved; <= 15 nets rerouted | 7 of 7 keeps; 0 added, removed, resized and moved; 9 nets rerouted | run 29, `--only` |
 | top equivalence with release 1.4's RTL, crossings, LVS, routing | PASS | PASS each (6, 8, 7 and 6 items) | run 29, `--only` |
 | pixel clock 889 ps at SS, hold at FF, top on release 1.4's slice views | slack >= 0 | setup +4.3 ps (release 1.3: +3.6 ps), hold +3.7 ps (+2.5 ps) | run 29, `--only` with `--record` |
 | power, workload; throughput | | block 408.65 mW (408.65); 2.2419 Gpixel/s | run 29, `--only` with `--record` |
 | spares (`make r14-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um; spares in use as planned | PASS at both levels: slice 408 spares, none in use; top 242 spares, 2 in use (`spare_g24_02_BUFx2`, `spare_g24_08_AO21x1`); reach 26.2 and 27.6 um | run 29, eaf4939 |
 | released clock trees (`make r14-spares`) | unchanged against release 1.3 | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 29, eaf4939 |
-| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: 31 checks passed (drc, gatesim, mutants, coverage, faults 12 of 12, IR drop, goals and record among them), failed only `levels`, which read the FAIL of run 29's first slice step, the one without its record row; the top is being signed off again on the same build | run 29, 83d7bd4 |
+| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: 31 checks passed (drc, gatesim, mutants, coverage, faults 12 of 12, IR drop, goals and record among them), failed only `levels`, which read the FAIL of run 29's first slice step, the one without its record row; the top is being signed off again on the same build | run 29 |
 | pixel clock, flat over both levels | slack >= 0 | setup +4.3 ps at SS; hold +8.3 ps at SS, +3.7 ps at FF; shift mode met | flat run of run 29, eaf4939 |
 | insertion delay and skew, both levels | <= 595 ps, <= 100 ps | 581.3 ps; pixel clock 82.6 ps at SS, 79.1 ps at FF; APB clock 55.1 and 59.8 ps | flat run of run 29, eaf4939 |
 | skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 29, eaf4939 |

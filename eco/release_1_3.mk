@@ -144,7 +144,7 @@ $(R13)/flat/guillemot.v: $(R13_SLICE)/final.odb $(R13_TOP)/final.odb $(call stam
 $(R13_HANDOFF)/FILES.txt: $(R13_HANDOFF_SDC) $(R13_SLICE)/final.gds $(R13_TOP)/final.gds $(R13_SLICE_VIEWS) $(R13_TOP_VIEWS) \
 	$(R13)/flat/guillemot.v $(R13_SLICE_MODE_VIEWS) $(R13_SLICE_TIMING) $(R13_TOP_MODE_VIEWS) $(R13_TOP_TIMING) \
 	$(call stamps,flow/handoff.tcl flow/handoff_gds.py)
-	BUILD_DIR=$(R13) HANDOFF_DIR=$(R13_HANDOFF) TIMING_VIEWS=$(R13_VIEWS) SPARE_LISTS=1 $(OPENROAD_RUN) \
+	BUILD_DIR=$(R13) SDC_BUILD_DIR=$(ECO) HANDOFF_DIR=$(R13_HANDOFF) TIMING_VIEWS=$(R13_VIEWS) SPARE_LISTS=1 $(OPENROAD_RUN) \
 		-log $(R13)/handoff.log flow/handoff.tcl
 
 # SPARE CHECK

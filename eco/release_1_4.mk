@@ -134,7 +134,7 @@ $(R14)/flat/guillemot.v: $(R13_SLICE)/final.odb $(R14_TOP)/final.odb $(call stam
 $(R14_HANDOFF)/FILES.txt: $(R14_HANDOFF_SDC) $(R13_SLICE)/final.gds $(R14_TOP)/final.gds $(R13_SLICE_VIEWS) $(R14_TOP_VIEWS) \
 	$(R14)/flat/guillemot.v $(R14_SLICE_MODE_VIEWS) $(R14_SLICE_TIMING) $(R14_TOP_MODE_VIEWS) $(R14_TOP_TIMING) \
 	$(call stamps,flow/handoff.tcl flow/handoff_gds.py)
-	BUILD_DIR=$(R14) HANDOFF_DIR=$(R14_HANDOFF) TIMING_VIEWS=$(R14_VIEWS) SPARE_LISTS=1 \
+	BUILD_DIR=$(R14) SDC_BUILD_DIR=$(ECO) HANDOFF_DIR=$(R14_HANDOFF) TIMING_VIEWS=$(R14_VIEWS) SPARE_LISTS=1 \
 		SPARES_USED=$(R14_TOP)/reports/eco_cells.txt $(OPENROAD_RUN) -log $(R14)/handoff.log flow/handoff.tcl
 
 # CHECKS

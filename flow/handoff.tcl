@@ -1,5 +1,7 @@
 set build_dir $::env(BUILD_DIR)
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
+# A release whose constraints are an earlier release's copies its SDC files, and their logs stay in that build.
+set sdc_build_dir [expr {[info exists ::env(SDC_BUILD_DIR)] ? $::env(SDC_BUILD_DIR) : $build_dir}]
 source flow/kit.tcl
 set levels {slice top}
 set corners {slow typical fast}
@@ -284,7 +286,7 @@ foreach level $levels {
     set mode [lindex [split [file tail $source] .] 1]
     foreach corner $corners {
       set sdc $handoff_dir/$design.$mode.$corner.sdc
-      add [file tail $sdc] $sdc flow/handoff_sdc.tcl $build_dir/$level/handoff_${mode}_$corner.log \
+      add [file tail $sdc] $sdc flow/handoff_sdc.tcl $sdc_build_dir/$level/handoff_${mode}_$corner.log \
         "$what in $mode mode at the $corner corner$where, from $source with every reference pin resolved to a number"
     }
   }

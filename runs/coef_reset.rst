@@ -372,9 +372,11 @@ Not checked
 -----------
 
 - Before run 29, lock, design, bench, coverage, mutants and faults ran on release 1.4's sources, and equivalence on
-  the netlists of trial 27a and probe 29b. On run 29's layout the checks in the table above ran; gatesim, drc, IR
-  drop, the faults and the whole sign-off of the top, the flat run and the boundary checks were still running in
-  run 29's own steps when this record was written.
+  the netlists of trial 27a and probe 29b. On run 29's layout the checks in the table above ran first; run 29's own
+  steps then ran the whole sign-off of the top (31 checks passed, `levels` failed on the slice's verdict from
+  before its record row), the flat run (only the listed skew inside a slice fails) and both boundary checks (+1.0
+  ps at worst), and the top's sign-off run again on the same build after the slice's gave SIGNOFF PASS, 32 checks
+  (runs/release_1_4_run29.txt).
 - The 10 ns margin for a write accepted during the reset is argued above and swept at one pair of clocks only.
 - After a pixel reset `STATUS.locked` stays high about 32 `clk_pix` cycles longer, and with enable set the scaler
   arms again that much later (interface note, section Resets). The bench checks neither figure, and the other eleven

@@ -41,15 +41,16 @@ that keep. Run 29, release 1.4's clean-checkout run, built release 1.3's slice a
 1.4, but did not run release 1.3's top sign-off, so release 1.3 is not yet recorded from a clean checkout (section
 Release 1.3 below).
 
-Release 1.4 mends the coefficient handshake across a pixel reset (interface note, section Resets) as a fix in
-metal on two of release 1.3's spares at the top; the slice is release 1.3's. Run 29, `make signoff` from a clean
-checkout with `build/` empty, built every layout that it rests on and release 1.4's own in 4 h 55 min on the present
-machine. Its sign-off of the slice failed only on the missing first row of runs/signoff.csv for the new
-configuration's name; with that row written (`--record`) the slice gives SIGNOFF PASS (29 checks). At the top, the
-fix adds, removes, resizes and moves no cell and reroutes 9 nets (goal: at most 15), and every check of the top's
-sign-off that had ended passed, but `levels`, which read the slice's first verdict. The flat run over both levels
-fails, as in releases 1.0 to 1.3, only on the skew inside a slice. Release 1.4 has no commit of record yet (section
-Release 1.4 below, and runs/, Coefficient load across a pixel reset).
+Release 1.4 (commit named in section Release 1.4 below) mends the coefficient handshake across a pixel reset
+(interface note, section Resets) as a fix in metal on two of release 1.3's spares at the top; the slice is release
+1.3's. Run 29, `make signoff` from a clean checkout with `build/` empty, built every layout that it rests on and
+release 1.4's own, and ran both sign-offs, the own checks, the flat run and both boundary checks in 6 h 14 min on
+the present machine. Its sign-offs failed only for want of the new configurations' first rows of runs/signoff.csv
+(the slice on `record`, the top on `levels` after it). With those rows written by `--record` on the same build and
+committed, both levels give SIGNOFF PASS on run 29's build: the slice with 30 checks and the top with 32, where the
+fix adds, removes, resizes and moves no cell and reroutes 9 nets (goal: at most 15). The flat run fails, as in
+releases 1.0 to 1.3, only on the skew inside a slice, so the block is not signed off as a whole (section Release
+1.4 below, and runs/, Coefficient load across a pixel reset).
 
 ## Targets
 
@@ -348,7 +349,8 @@ eaf4939 only in runs/ and this file.
 | power, workload; throughput | | block 408.65 mW (408.65); 2.2419 Gpixel/s | run 29, `--only` with `--record` |
 | spares (`make r14-spares`) | every spare in place, inputs tied, outputs open, reach <= 30 um; spares in use as planned | PASS at both levels: slice 408 spares, none in use; top 242 spares, 2 in use (`spare_g24_02_BUFx2`, `spare_g24_08_AO21x1`); reach 26.2 and 27.6 um | run 29, eaf4939 |
 | released clock trees (`make r14-spares`) | unchanged against release 1.3 | unchanged at both levels: slice 328 tree cells, 260 nets, 3,691 sinks; top 578, 534, 2,495 | run 29, eaf4939 |
-| top sign-off, release 1.4 configuration | SIGNOFF PASS | run 29's own step: 31 checks passed (drc, gatesim, mutants, coverage, faults 12 of 12, IR drop, goals and record among them), failed only `levels`, which read the FAIL of run 29's first slice step, the one without its record row; the top is being signed off again on the same build | run 29 |
+| top sign-off, release 1.4 configuration | SIGNOFF PASS | SIGNOFF PASS, 32 checks, on run 29's build after the slice's verdict above (drc, gatesim, mutants, coverage, faults 12 of 12, IR drop, `[frozen]`, goals, levels and record among them); run 29's own step: 31 checks passed, failed only `levels`, which read the FAIL of run 29's first slice step | run 29, 1af80ad |
+| hand-off views (`make handoff RELEASE=1.4`) | every view, with its list | 43 files with FILES.txt, the list of the top's two spares in use among them, after the hand-off was made to read the SDC files' logs from release 1.1's build | run 29, 63a91b1 |
 | pixel clock, flat over both levels | slack >= 0 | setup +4.3 ps at SS; hold +8.3 ps at SS, +3.7 ps at FF; shift mode met | flat run of run 29, eaf4939 |
 | insertion delay and skew, both levels | <= 595 ps, <= 100 ps | 581.3 ps; pixel clock 82.6 ps at SS, 79.1 ps at FF; APB clock 55.1 and 59.8 ps | flat run of run 29, eaf4939 |
 | skew inside a slice (plan's budget) | <= 30 ps | unchanged: 32.3 ps at SS, 30.3 ps at FF in function mode, the flat run's only failing item | flat run of run 29, eaf4939 |

@@ -41,7 +41,7 @@ that keep. Run 29, release 1.4's clean-checkout run, built release 1.3's slice a
 1.4, but did not run release 1.3's top sign-off, so release 1.3 is not yet recorded from a clean checkout (section
 Release 1.3 below).
 
-Release 1.4 (commit named in section Release 1.4 below) mends the coefficient handshake across a pixel reset
+Release 1.4 (commit 95e2ee1) mends the coefficient handshake across a pixel reset
 (interface note, section Resets) as a fix in metal on two of release 1.3's spares at the top; the slice is release
 1.3's. Run 29, `make signoff` from a clean checkout with `build/` empty, built every layout that it rests on and
 release 1.4's own, and ran both sign-offs, the own checks, the flat run and both boundary checks in 6 h 14 min on
@@ -331,6 +331,12 @@ listed as it is. Releases 1.0 to 1.3 build as before (`make signoff RELEASE=1.3`
   1.3's, and `make handoff RELEASE=1.4` adds the list of spares in use (`guillemot.spares_used.txt`).
 - `make signoff` builds release 1.4 with everything it rests on and runs both sign-offs, release 1.4's own checks
   and both boundary checks (`scripts/signoff_1_4.sh`).
+
+Release 1.4 is commit 95e2ee1. Its layouts and figures are run 29's, and at that commit every input of the
+layouts is as at eaf4939; the hand-off's script changed after run 29 (63a91b1) and was run on run 29's build. Not
+done for release 1.4: `signoff run --release` at either level, and a `make signoff` at 95e2ee1 from a clean
+checkout, whose sign-offs would find the record rows in place; run 29 took 6 h 14 min, over the 6 h aim for one
+run on the present machine.
 
 Release 1.4, the rows that change, from run 29: `make signoff` from a clean checkout at 31fe211 with `build/` empty.
 Before its release 1.4 top step the checkout moved to eaf4939, whose only change to an input of the build is the

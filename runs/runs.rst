@@ -451,7 +451,7 @@ One row for each run that reached a stage worth recording. Slack is at SS with 5
      - Coefficient load across a pixel reset (release 1.4)
    * - 28
      - release 1.3 from a clean checkout at af5a032 (one `make signoff`, resuming run 25's build folder); stopped in
-       release 1.3's top after 3 h 0 min, when the session ended, and its build folder was lost with the machine
+       release 1.3's top after 3 h 0 min, when the machine stopped, and its build folder was lost with the machine
      - release 1.3's slice to sign-off again (SIGNOFF PASS, 29 min); release 1.0's top to GDS (75 min) and release
        1.1's ECO to GDS (101 min)
      - 13,255 (release 1.0's top)

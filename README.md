@@ -132,7 +132,7 @@ behind them. The SRAM timing views are typical only, so every figure that includ
   the released trees unchanged. Sign-off also counts each new tie net under `nets_rerouted`, so that goal is bounded
   at the tie nets rather than at 0, and the ECO route's comparison with the released DEF shows that no released net
   changed. No clean-checkout `make signoff` of release 1.3 has completed: run 25 was stopped on a slower machine (130 min
-  for release 1.0's slice, against 44 min in run 23), and run 28 ended with its session. Run 29 built release 1.3's
+  for release 1.0's slice, against 44 min in run 23), and run 28 was stopped in release 1.3's top. Run 29 built release 1.3's
   layouts as release 1.4's base (release 1.0's slice 62 min, its top 106 min, release 1.1's ECO 50 min, release
   1.3's slice 21 min and top 18 min) without release 1.3's top sign-off.
 - Release 1.1's ECO layout gives SIGNOFF PASS with its `[frozen]` keeps and goal (trial 18b, and run 19 from a clean
